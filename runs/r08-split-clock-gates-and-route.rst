@@ -217,14 +217,18 @@ what the specification fixes at the ports and registers:
 Sign-off
 --------
 
-``signoff run signoff/serpa_sch.toml -j 12 --record`` on the r08 final
-database and GDS, both modes, SS, TT and FF. After 70 minutes every check had
-reported but routing, which was rerunning the rule checks tile by tile and had
-found further M2, M5 and M6 spacing markers in its first tiles, and goals,
-faults, record and levels, which follow it. This record was written then, so
-those five have no result here and runs/signoff.csv was not written. Power and IR drop errored in
-that run, because the configuration named the workload run without its seed,
-and were run again alone (``--only power,ir``) after the fix.
+``signoff run signoff/serpa_sch.toml --record`` on the r08 final database and
+GDS, both modes, SS, TT and FF. The first whole run (12 jobs) was stopped
+after 70 minutes, while routing was still checking its tiles. It was run
+again whole (10 jobs), and finished in 96 minutes: routing alone took that
+long, since the router's checker reran each tile with markers in smaller
+windows to drop the false markers at tile edges. That run wrote
+runs/signoff.csv. Its verdict::
+
+    SIGNOFF FAIL serpa_sch (not signed off): 21 passed; failed: routing; open: size, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power and IR drop had errored in the first run, because the configuration
+named the workload run without its seed, and the second run had the fix.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +277,18 @@ and were run again alone (``--only power,ir``) after the fix.
    * - ir
      - fail
      - 5.65% on VDD and 5.47% on VSS at sub-channel A's bank RAMs
-   * - antenna
+   * - routing
+     - fail
+     - 8 M4 spacing markers (``rules/Metal_Spacing/M4``), the router's eight:
+       the lowest data pin of a stacked spine macro against the macro below;
+       no opens, no shorts, nothing above M7
+   * - goals
+     - pass
+     - column interval 2, idle row hit 6 cycles
+   * - antenna, levels, faults, frozen, rebuilt, record
      - n/a
-     - the kit has no antenna rules
+     - no antenna rules in the kit; one level; no faults, frozen cells or
+       rebuilt views listed; record wrote its 18 figures
 
 The project's own checks on the final database: ``make check-floorplan``
 (26 items), ``check-vt`` (2.25% SLVT), ``check-layers`` (nothing above M7)

@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at SS in func mode
-with 5% derate and 38 ps uncertainty, unless noted. Hold, overflow and DRC are
+with 5% derate and 38 ps uncertainty, unless noted. runs/signoff.csv holds the
+main figures of the last whole sign-off (run r08), as ``signoff run --record``
+wrote them. Hold, overflow and DRC are
 blank until the stages that measure them exist.
 
 .. list-table::

@@ -17,13 +17,13 @@ the flow from synthesis to GDS and the hand-off views are in place. The RTL is
 frozen at commit ebfb79c ("Core ready to the ring held low 32 cycles after a
 core reset"); a later RTL change names the report, review row or failing test
 that calls for it. The bench, coverage and mutants pass. Run r08 took the
-frozen RTL to a routed GDS and the hand-off views, and `signoff run` ran on
-it in both modes (runs/r08-split-clock-gates-and-route.rst). Every check but
-routing, goals, faults, record and levels had reported when this was written,
-and routing was still checking its tiles, so runs/signoff.csv is not written
-yet. The misses, among them the clock tree, setup after routing, the static
-drop and two DRC rules of the power grid, stand in signoff/pending with their
-figures.
+frozen RTL to a routed GDS and the hand-off views, and the whole `signoff run`
+ran on it in both modes (runs/r08-split-clock-gates-and-route.rst, figures in
+runs/signoff.csv, which `signoff run --record` writes). Its verdict is FAIL:
+21 checks pass, routing fails on the router's eight M4 spacing markers, and
+size, IR drop, DRC, slack, clocks and electrical stay open. Every miss stands
+in signoff/pending with its figure, and so do the project's own clock-tree
+check and the size estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,7 +37,8 @@ figures.
 | Outline | 1.8:1 rectangle | 251.86 x 139.86 um die, 244.08 x 135.54 um core (1.801:1) | r08 |
 | Setup and hold uncertainty | 38 ps and 8 ps, hold also at FF | in both SDC files | |
 | Insertion delay and skew | at most 350 ps and 80 ps at every corner | routed and extracted: 411.7 ps and 132.4 ps at SS, 314.5 ps and 105.3 ps at TT, 262.2 ps and 92.6 ps at FF (misses) | r08, `make check-clock-tree` |
-| Global route overflow, routing violations | none | no overflow; 8 M4 spacing violations left by the detailed router at SRAM pins | r08 |
+| Global route overflow, routing violations | none | no overflow; 8 M4 spacing violations left by the detailed router at SRAM pins, which sign-off `routing` also finds (misses) | r08 |
+| DRC | no class of error beyond a stock block's | M6.W.2 (363 markers) and V7.M7.EN.1 (79) at the power grid's strap crossings, in the 73 windows checked (misses) | r08, sign-off `drc` |
 | Port budgets | requests 560 ps in, DFI 500 ps out, rret and wpull 560 ps out, ring 4 ns | in the SDC, which sign-off `sdc` and `constrained` pass; the paths are inside the setup miss above | r08 |
 | SLVT share | at most 35% of cells | 2.25% (2,733 of 121,284 cells) after routing | r08, `make check-vt` |
 | Signal layers | M1 to M7 | no signal or clock wire above M7 | r08, `make check-layers` |
