@@ -535,7 +535,8 @@ west edge.
 Macro spine
 -----------
 
-The 14 macros stand back to back in a spine along the vertical centre line.
+The 14 macros stand back to back in a spine along the vertical centre line,
+0.864 um apart from north to south.
 A's seven are just west of the line at R0, with their pins (all on the macro's
 left edge, on M4) facing west. B's seven are just east of it, mirrored (MY), with
 their pins facing east. From north to south each column holds the tracker, the
@@ -549,7 +550,7 @@ tracker is nearest the read-return pins and the bank RAMs nearest the pick.
    * - Dimension
      - Value
    * - Column height
-     - 11.2 + 2 x 16.8 + 4 x 6.0 = 68.8 um
+     - 11.2 + 2 x 16.8 + 4 x 6.0 + 6 x 0.864 = 74.0 um
    * - Spine width (two bank RAMs back to back)
      - 2 x 14.63 = 29.3 um
    * - Spine width with the pin-side keep-outs
@@ -557,11 +558,13 @@ tracker is nearest the read-return pins and the bank RAMs nearest the pick.
    * - Space left for each sub-channel's logic
      - about 77 um x 111 um
 
-The spine is centred in the core height, which leaves about 21 um above and
+The spine is centred in the core height, which leaves about 31 um above and
 below it. The channel to the north holds the clock root, fed from the ``clk``
 pin at the north centre, and lets the north pins' nets cross. The channel to the
 south holds the training control unit. Each macro is lifted by less than a track
 so that its pins meet the M4 tracks, which adds a little to the column height.
+The gap between two macros keeps the wire on a macro's lowest pin clear of
+the macro below, where the router left M4 spacing violations in run r08.
 
 Regions and keep-outs
 ---------------------
@@ -620,8 +623,9 @@ below.
      - horizontal
      - Straps over the core, denser over the spine
    * - M7
-     -
-     - Signals only
+     - vertical
+     - Straps, 0.544 um wide at a 5.4 um pitch, that join the M6 straps to
+       M8, and signals between them
    * - M8
      - horizontal
      - Straps, 1.6 um wide, which are block supply pins
@@ -673,7 +677,10 @@ measured figures.
 The SRAMs put about 29 mW, some 41 mA, into the spine's 2,000 um2, while the
 remaining 25 mW is spread over about 20,000 um2. The spine thus draws about ten
 times the current per unit area of the rest of the core. Its M5 and M6 straps
-are sized for about 30 mW, and the core's straps for the rest.
+are sized for about 30 mW, and the core's straps for the rest. The M7 straps
+feed the M6 straps from M8 directly above the spine. In run r08, without
+them, the spine was fed sideways along M6 from the core's M5 straps beside
+it, and its RAMs saw 5.6% of drop.
 
 
 Timing budget
@@ -785,17 +792,19 @@ leaf, six stages in all. At about 45 ps an LVT stage at SS, plus about 30 ps of
 trunk wire to the far corners, the insertion comes to about 300 ps, which leaves
 about 50 ps under the cap. Clock wires are estimated on M5.
 
-The SRAM clock pins are hung on the register tree after it is built, rather
-than on a macro tree of their own. A separate macro tree clocks the SRAMs well
-ahead of the flops that feed them and costs many hold buffers.
-
-A clock gate with many registers behind it gets a deep subtree of its own, and
-the tree builder pads every other branch with delay buffers to match it. The
-two intake command windows have 672 registers behind one gate each. So before
-the tree is built, every gate with more than 48 sinks is cloned, with the same
+Each clock gate drives its registers, or its SRAM clock pin, directly, and
+is itself a leaf of the tree, next to the leaf buffers of the ungated
+registers. Left to itself, the tree builder gives every gate a subtree of its
+own and pads every other branch with delay buffers to match the deepest one,
+which made 412 ps of insertion and 132 ps of skew at SS in run r08. So before
+the tree is built, a gate with more than 32 sinks, or with sinks spread over
+more than 24 um (width plus height of their box), is cloned with the same
 enable and test enable, and its sinks are shared out among the clones by
-location. This makes 44 clones, 16 of them for each command window.
-
+location. Each gate is then sized for its load, from ICGx2 for up to six flops
+to ICGx8DC for more than 32 flops or an SRAM pin. The SRAM clock pins thus hang
+on the same tree as the flops, one gate below a leaf, rather than on a macro
+tree of their own, which would clock the SRAMs well ahead of the flops that
+feed them and cost many hold buffers.
 
 Port budgets
 ============

@@ -12,13 +12,7 @@ set_dont_use $dont_use
 # M5, where the trunks are routed.
 set_wire_rc -clock -layer M5
 
-# SRAM clock gates
-# The tree builder balances a clock gate with nothing behind it against the
-# whole register tree, with a chain of delay buffers, and would put the SRAMs
-# on a macro tree of their own, clocked well ahead of the flops that feed
-# them. The gates of the SRAM clock pins are therefore kept out of the build
-# and hung on the register tree afterwards.
-set sram_gates {}
+# Every SRAM clock pin has a gate of its own, its access enable.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -27,57 +21,55 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set gate NULL
+    set gated 0
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
-        set gate [$other getInst]
+        set gated 1
       }
     }
-    if {$gate eq "NULL"} {
+    if {!$gated} {
       fail "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
     }
-    [$gate findITerm CLK] disconnect
-    lappend sram_gates $gate
   }
 }
-if {[llength $sram_gates] == 0} {
-  fail "no SRAM clock pins found"
-}
-puts "SRAM clock gates kept out of the build: [llength $sram_gates]"
 
-# Large clock gates
-# A gate gets a subtree of its own behind it, and the register tree is padded
-# with delay buffers to match the deepest one. The two intake command windows
-# hang 672 registers on one gate each, which made theirs the deepest. Every
-# gate with more sinks than the limit is therefore cloned, with the same
-# enable and test enable, and its sinks are shared out by location: halved
-# across the longer side of their box until no group is over the limit.
-set gate_sink_limit 48
+# Clock gates
+# Left to itself, the tree builder gives every gate a subtree and pads the
+# ungated register tree with delay buffers to match the deepest one, which
+# put 412 ps of insertion and 132 ps of skew into r08. Here each gate drives
+# its registers (or its SRAM pin) directly and is a leaf of the tree, like
+# the leaf buffers of the ungated registers. A gate with more sinks than the
+# limit, or with sinks spread wider than the span, is first cloned, with the
+# same enable and test enable, and its sinks are shared out by location:
+# halved across the longer side of their box until every group fits.
+set gate_sink_limit 32
+set gate_sink_span [dbu 24]
 
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_by_location {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]
 }
 
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+set leaf_gates {}
 set clones 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $sram_gates $gate] >= 0} {
-    continue
-  }
+foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
-  if {$output eq "NULL"} {
-    continue
-  }
   set sinks {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
@@ -85,11 +77,8 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  set groups [split_by_location $sinks $gate_sink_limit]
-  if {[llength $groups] == 1} {
-    continue
-  }
-
+  set groups [split_by_location $sinks $gate_sink_limit $gate_sink_span]
+  lappend leaf_gates $gate
   set count 0
   foreach group [lrange $groups 1 end] {
     incr count
@@ -112,11 +101,48 @@ foreach gate [$block getInsts] {
     }
     $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $clone setPlacementStatus PLACED
+    lappend leaf_gates $clone
   }
-  puts "[$gate getName]: [llength $sinks] sinks on [llength $groups] gates"
+  if {$count > 0} {
+    puts "[$gate getName]: [llength $sinks] sinks on [llength $groups] gates"
+  }
   incr clones $count
 }
 puts "clock gate clones: $clones"
+
+# Each gate is sized for its load: 6 flops take an ICGx2, 16 an ICGx4, 32 an
+# ICGx6p67DC, and more than that or an SRAM pin (25 fF) an ICGx8DC.
+set gate_sizes {6 ICGx2_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 32 ICGx6p67DC_ASAP7_75t_L}
+set sizes {}
+foreach gate $leaf_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set master ICGx8DC_ASAP7_75t_L
+  set loads 0
+  set sram 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set sram 1
+      }
+    }
+  }
+  if {!$sram} {
+    foreach {limit size} $gate_sizes {
+      if {$loads <= $limit} {
+        set master $size
+        break
+      }
+    }
+  }
+  if {[[$gate getMaster] getName] ne $master} {
+    $gate swapMaster [[ord::get_db] findMaster $master]
+  }
+  dict incr sizes $master
+  $output setSigType CLOCK
+  cts::set_skip_clock_nets $output
+}
+puts "clock gates by size: $sizes"
 
 # The clones are legalized before the tree builder reads their places.
 detailed_placement
@@ -131,84 +157,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Branches that feed the leaves of the ungated register tree, found from the
-# clk port through buffers only
-set branches {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set driver NULL
-  set flops 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match BUF* [$master getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
-    } elseif {[string match SDFH* [$master getName]]} {
-      incr flops
-    }
-  }
-  if {$flops > 0 && $driver ne "NULL"} {
-    lappend branches [list [[$driver findITerm A] getNet] [[$driver getBBox] xMin] [[$driver getBBox] yMin] \
-      "[$driver getName]/A"]
-  }
-}
-if {[llength $branches] == 0} {
-  fail "no leaf of the register tree found"
-}
-
-# Each SRAM gate takes the place of a leaf buffer on a branch near it, so
-# that the SRAM is clocked with the flops around it. Of the branches within
-# 20 um of the nearest one, the one with the earliest arrival is taken,
-# because the gate adds its own delay where a leaf buffer would. An ICGx1
-# takes 150 ps to drive the 25 fF of an SRAM clock pin at SS and an ICGx4
-# 80 ps, so the gate becomes an ICGx8DC.
-estimate_parasitics -placement
-proc branch_arrival {pin} {
-  sta::redirect_string_begin
-  set status [catch {report_arrival -scene ss [get_pins $pin]} message]
-  set line [sta::redirect_string_end]
-  if {$status} {
-    fail "no arrival at $pin: $message"
-  }
-  if {![regexp -line {^\(clk \^\) r \S+:(\S+) f} $line -> arrival] || ![string is double -strict $arrival]} {
-    fail "no rising clock arrival at $pin: $line"
-  }
-  return $arrival
-}
-
-set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-set branch_window [dbu 20]
-foreach gate $sram_gates {
-  set x [[$gate getBBox] xMin]
-  set y [[$gate getBBox] yMin]
-  set nearest inf
-  foreach branch $branches {
-    lassign $branch net branch_x branch_y
-    set nearest [expr {min($nearest, abs($branch_x - $x) + abs($branch_y - $y))}]
-  }
-  set best NULL
-  set best_arrival inf
-  foreach branch $branches {
-    lassign $branch net branch_x branch_y pin
-    set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
-    if {$distance > $nearest + $branch_window} {
-      continue
-    }
-    set arrival [branch_arrival $pin]
-    if {$arrival < $best_arrival} {
-      set best $net
-      set best_arrival $arrival
-      set best_distance $distance
-    }
-  }
-  $gate swapMaster $sram_gate_master
-  [$gate findITerm CLK] connect $best
-  puts "[$gate getName] on [$best getName], [um $best_distance] um away, arrival $best_arrival"
-}
-
 # A cell that is kept takes no new connection, so the tree's supply pins are
 # connected now.
 global_connect
@@ -218,6 +166,13 @@ global_connect
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(FLOW_SDC)
+
+# The enable and test enable of a split gate now reach every clone, so their
+# nets are repaired before the gates are kept. scan_en is released, since
+# the timer gives a net tied by case analysis no slew.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $scan_enable_port]
 
 detailed_placement
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Detailed route
 source [file dirname [info script]]/load.tcl
 
-set odb $build/5_1_groute.odb
+set odb $build/5_1_shift.odb
 if {![file exists $odb]} {
   fail "checkpoint $odb is missing"
 }

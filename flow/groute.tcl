@@ -61,7 +61,13 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-repair_design
+# The functional constraints tie scan_en to 0, and the timer then gives its
+# nets no slew, so the test enables of the clock gate clones went unrepaired
+# in r08 (976 ps at SS). scan_en is released for the design repair too.
+# r08 also left one output 1% over its capacitance limit, hence the margin.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $scan_enable_port]
 foreach gate $clock_gates {
   lassign $gate inst master
   if {[[$inst getMaster] getName] ne $master} {

@@ -36,7 +36,9 @@ proc find_macro {side wrapper} {
   return [lindex $found 0]
 }
 
-set spine_height 0
+# A gap between stacked macros keeps the wire on a macro's lowest pin clear
+# of the macro below: in r08 the router left M4 spacing violations there.
+set spine_height [dbu [expr {$spine_gap * ([llength $spine_order] - 1)}]]
 foreach wrapper $spine_order {
   set inst [find_macro a $wrapper]
   incr spine_height [[$inst getMaster] getHeight]
@@ -71,7 +73,7 @@ foreach side {a b} orient {R0 MY} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     puts "[$inst getName] [$master getName] $orient at ([um $x], [um $y])"
-    incr y [$master getHeight]
+    incr y [expr {[$master getHeight] + [dbu $spine_gap]}]
   }
   if {$y > [$core yMax]} {
     fail "the spine of u_subch_$side does not fit in the core height"

@@ -93,20 +93,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The M6 pitch is short enough that every 6 um bank RAM is crossed
-# by a whole strap of each net within its supply bars. M8 straps lie in the
-# gaps between the M6 pairs and reach down to the M5 straps where they cross
-# them, so that M7 stays free for signals.
+# by a whole strap of each net within its supply bars. M7 straps join M6 to
+# the M8 straps. In r08 the M8 straps reached down to M5 through M6 and M7
+# patches instead, which broke the deck's maximum M6 width (M6.W.2) and the
+# M7 enclosure of V7 (V7.M7.EN.1) at every crossing, and left the spine fed
+# sideways along M6, with 5.6% of static drop at its RAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.05 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 1.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.45 -pitch 8.1 -offset 2.73
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# pdngen's default V6 array puts its cuts 34 nm apart, against the deck's 45.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Spine. The macros' M4 supply bars are strapped on M5 at five times the core

@@ -10,6 +10,7 @@ set core_height 0
 # macros
 set spine_order {u_track_ram u_read_payload u_write_payload u_bank_ram0 u_bank_ram1 u_bank_ram2 u_bank_ram3}
 set spine_shift_y 0
+set spine_gap 0.864
 set pin_side_keepout 8.0
 set macro_row_halo 1.08
 

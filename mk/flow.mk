@@ -2,10 +2,11 @@
 FLOW_BUILD ?= build/serpa_sch
 FLOW_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_SETTINGS ?= flow/settings.tcl
 THREADS ?= 8
 
-flow_env = FLOW_BUILD='$(FLOW_BUILD)' FLOW_NETLIST='$(FLOW_NETLIST)' FLOW_SDC='$(FLOW_SDC)' \
+flow_env = FLOW_BUILD='$(FLOW_BUILD)' FLOW_NETLIST='$(FLOW_NETLIST)' FLOW_SDC='$(FLOW_SDC)' FLOW_SHIFT_SDC='$(FLOW_SHIFT_SDC)' \
   FLOW_SETTINGS='$(FLOW_SETTINGS)' THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
 flow_version := $(shell openroad -version 2>/dev/null)
 
@@ -76,13 +77,15 @@ check-floorplan: $(PLACE_DB)
 
 # Clock tree to GDS and the hand-off views
 
-flow_late_stages := 4_1_cts 5_1_groute 5_2_droute
+flow_late_stages := 4_1_cts 5_1_groute 5_1_shift 5_2_droute
 flow_script_4_1_cts := flow/cts.tcl
 flow_script_5_1_groute := flow/groute.tcl
+flow_script_5_1_shift := flow/shift_hold.tcl
 flow_script_5_2_droute := flow/droute.tcl
 flow_input_4_1_cts := $(FLOW_BUILD)/3_3_dplace.odb $(FLOW_SDC)
 flow_input_5_1_groute := $(FLOW_BUILD)/4_1_cts.odb $(FLOW_SDC)
-flow_input_5_2_droute := $(FLOW_BUILD)/5_1_groute.odb
+flow_input_5_1_shift := $(FLOW_BUILD)/5_1_groute.odb $(FLOW_SHIFT_SDC)
+flow_input_5_2_droute := $(FLOW_BUILD)/5_1_shift.odb
 $(foreach stage,$(flow_late_stages),$(eval $(call flow_stage,$(stage))))
 
 # The final stage writes 6_final.odb with its DEF, netlist and parasitics,

@@ -1,0 +1,33 @@
+# Hold of the scan shift paths, with the shift-mode constraints
+source [file dirname [info script]]/load.tcl
+
+load_corner_stage 5_1_groute {ss ff}
+if {![grt::have_routes]} {
+  fail "$build/5_1_groute.odb holds no global route"
+}
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SHIFT_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+estimate_parasitics -global_routing
+report_corner_slack "shift mode at global route"
+
+# In shift mode a scan input is timed against both clocks, and the ring
+# clock reaches its registers about 180 ps before the core clock reaches the
+# core's. The first flop of a chain in the core domain therefore needs that
+# much more delay behind its scan input than the functional repair gave it.
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_shift_congestion.rpt
+set_dont_use $hold_cells
+check_placement -verbose
+
+write_stage 5_1_shift
+
+estimate_parasitics -global_routing
+report_corner_slack "shift mode after hold repair" $build/reports/5_1_shift.rpt
+report_corner_slack "shift mode after hold repair"
