@@ -47,11 +47,21 @@ if ! TMPDIR=/tmp yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func
   exit 1
 fi
 
+# Every other size of clock gate behaves as the ICGx1 model, which is copied
+# under the name of each size that the netlist uses and tb/macros lacks.
+gate_models=""
+for master in $(grep -o -E '^ *ICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+' "$out/netlist.v" | sort -u); do
+  if [ ! -f "tb/macros/$master.v" ]; then
+    sed "s/ICGx1_ASAP7_75t_L/$master/g" tb/macros/ICGx1_ASAP7_75t_L.v > "$out/$master.v"
+    gate_models="$gate_models $out/$master.v"
+  fi
+done
+
 # The shift takes a second, so the C++ compiler does not optimize: that
 # takes minutes off the build.
 if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module scan_shift_tb -Mdir "$out/obj" \
-    "$out/cells.v" tb/macros/*.v "$out/netlist.v" checks/scan_shift_tb.sv > "$out/build.log" 2>&1; then
+    "$out/cells.v" tb/macros/*.v $gate_models "$out/netlist.v" checks/scan_shift_tb.sv > "$out/build.log" 2>&1; then
   grep -m 20 -E '%Error' "$out/build.log"
   echo "FAIL scan shift: testbench not built, see $out/build.log"
   exit 1

@@ -83,3 +83,12 @@ blank until the stages that measure them exist.
      - 8 (router), 2 deck rules
      - 121,214 (global route)
      - 17,186 (placement)
+   * - r09
+     - GDS, clock gates as tree leaves, M7 grid straps
+     - -61.0 (routed, extracted)
+     - -1.7
+     - 15.9 (SS), -5.1 (FF)
+     - 0
+     - 0 (router); deck not run
+     - 110,558 (placement)
+     - 17,190 (placement)

@@ -10,7 +10,7 @@ register ring on its own 100 MHz clock reaches the configuration. The block,
 `serpa_sch`, is implemented flat in the ASAP7 PDK with 14 SRAM macros, by our
 own Yosys and OpenROAD Tcl flow driven by make.
 
-![serpa_sch after detailed routing, run r08](runs/r08-final.png)
+![serpa_sch after detailed routing, run r09](runs/r09-final.png)
 
 **Status: not signed off.** RTL, testbench, protocol models, constraints and
 the flow from synthesis to GDS and the hand-off views are in place. The RTL is
@@ -25,22 +25,28 @@ size, IR drop, DRC, slack, clocks and electrical stay open. Every miss stands
 in signoff/pending with its figure, and so do the project's own clock-tree
 check and the size estimate.
 
+Run r09 (runs/r09-clock-gate-leaves-and-m7-grid.rst) answers r08's misses in
+the flow, with the RTL unchanged: every clock gate is a leaf of the tree,
+sized for its load, the power grid has M7 straps in place of the via stacks
+that broke two deck rules and fed the spine sideways, the spine's macros
+stand apart for the router, and a stage repairs shift-mode hold. It reached a routed GDS with no router violation, and missed setup after routing by 61.0 ps at SS (TNS -1.7 ns, down from -5.5 ns) and hold at FF by 5.1 ps. The whole sign-off has not been run on r09 yet, so the sign-off figures below are r08's.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Column command rate on row hits | every 2 cycles (`column_interval` at most 2.0) | 2.000 | bench `test=workload` |
 | Row hit into an idle sub-channel | at most 10 cycles | 6 | bench `test=workload` |
-| Core clock at SS, 0.63 V, 100 C | 1,250 ps; placed WNS within 62 ps | +2.08 ps after detailed placement (ideal clocks); -36.6 ps after the tree; -4.7 ps after global route and repair; -78.5 ps (TNS -5.5 ns) after routing, extracted (misses) | r08 |
-| Hold at SS and FF | 8 ps uncertainty, no negative slack | after routing, extracted: 13.3 ps at SS, -4.3 ps at FF on a scan shift path | r08 |
+| Core clock at SS, 0.63 V, 100 C | 1,250 ps; placed WNS within 62 ps | +2.08 ps after detailed placement (ideal clocks); -36.6 ps after the tree; -4.7 ps after global route and repair; -78.5 ps (TNS -5.5 ns) after routing, extracted (misses); r09: -8.0 ps after the tree, -5.7 ps after global route and repair; -61.0 ps (TNS -1.7 ns) after routing, extracted (misses) | r08, r09 |
+| Hold at SS and FF | 8 ps uncertainty, no negative slack | after routing, extracted: 13.3 ps at SS, -4.3 ps at FF on a scan shift path (r08); 15.9 ps at SS, -5.1 ps at FF on a request input (r09) (misses) | r08, r09 |
 | Size | at most 100,000 synthesized cells without buffers and ties (the specification's ceiling); about 50,000 placed cells planned | 102,730 synthesized without buffers and ties (111,876 in all), 110,478 placed (taps aside), 121,214 after global route (misses) | r08 |
 | Queue depth | 24 to 48, nearest the planned size | 24 (the smallest allowed) | r01, r02 |
 | Utilization at the start of placement | 52% | 51.9% | r08 |
 | Outline | 1.8:1 rectangle | 251.86 x 139.86 um die, 244.08 x 135.54 um core (1.801:1) | r08 |
 | Setup and hold uncertainty | 38 ps and 8 ps, hold also at FF | in both SDC files | |
-| Insertion delay and skew | at most 350 ps and 80 ps at every corner | routed and extracted: 411.7 ps and 132.4 ps at SS, 314.5 ps and 105.3 ps at TT, 262.2 ps and 92.6 ps at FF (misses) | r08, `make check-clock-tree` |
-| Global route overflow, routing violations | none | no overflow; 8 M4 spacing violations left by the detailed router at SRAM pins, which sign-off `routing` also finds (misses) | r08 |
+| Insertion delay and skew | at most 350 ps and 80 ps at every corner | r08 routed and extracted: 411.7 ps and 132.4 ps at SS, 314.5 ps and 105.3 ps at TT, 262.2 ps and 92.6 ps at FF (misses); r09 after the tree stage, placement parasitics: 307.1 ps and 72.4 ps at SS, 225.5 ps and 51.8 ps at TT, 180.1 ps and 40.8 ps at FF; r09 routed and extracted: 320.8 ps and 85.9 ps at SS (skew misses by 5.9 ps), 241.1 ps and 66.9 ps at TT, 195.5 ps and 57.0 ps at FF | r08, r09, `make check-clock-tree` |
+| Global route overflow, routing violations | none | no overflow; 8 M4 spacing violations left by the detailed router at SRAM pins, which sign-off `routing` also finds (misses, r08); no overflow and no router violation (r09, not yet through sign-off) | r08, r09 |
 | DRC | no class of error beyond a stock block's | M6.W.2 (363 markers) and V7.M7.EN.1 (79) at the power grid's strap crossings, in the 73 windows checked (misses) | r08, sign-off `drc` |
 | Port budgets | requests 560 ps in, DFI 500 ps out, rret and wpull 560 ps out, ring 4 ns | in the SDC, which sign-off `sdc` and `constrained` pass; the paths are inside the setup miss above | r08 |
-| SLVT share | at most 35% of cells | 2.25% (2,733 of 121,284 cells) after routing | r08, `make check-vt` |
+| SLVT share | at most 35% of cells | 2.25% (2,733 of 121,284 cells) after routing (r08); 1.22% (1,432 of 117,204) (r09) | r08, r09, `make check-vt` |
 | Signal layers | M1 to M7 | no signal or clock wire above M7 | r08, `make check-layers` |
 | Power, static IR drop | 3% per rail, 1.2 mW per SRAM | 45.9 mW on the workload; static drop 5.65% on VDD and 5.47% on VSS, worst at sub-channel A's bank RAMs (misses; SRAM power an estimate) | r08, sign-off `power`, `ir` |
 | Line and branch coverage | 90% each | 99.77% and 99.09% | sign-off `coverage` |
