@@ -26,10 +26,13 @@ in signoff/pending with its figure, and so do the project's own clock-tree
 check and the size estimate.
 
 Run r09 (runs/r09-clock-gate-leaves-and-m7-grid.rst) answers r08's misses in
-the flow, with the RTL unchanged: every clock gate is a leaf of the tree,
-sized for its load, the power grid has M7 straps in place of the via stacks
-that broke two deck rules and fed the spine sideways, the spine's macros
-stand apart for the router, and a stage repairs shift-mode hold. It reached a routed GDS with no router violation, and missed setup after routing by 61.0 ps at SS (TNS -1.7 ns, down from -5.5 ns) and hold at FF by 5.1 ps. The whole sign-off has not been run on r09 yet, so the sign-off figures below are r08's.
+the flow, with the RTL unchanged: every clock gate is a leaf of the tree, sized
+for its load, the power grid has M7 straps in place of the via stacks that
+broke two deck rules and fed the spine sideways, the spine's macros stand apart
+for the router, and a stage repairs shift-mode hold. It reached a routed GDS
+with no router violation, and missed setup after routing by 61.0 ps at SS (TNS
+-1.7 ns, down from -5.5 ns) and hold at FF by 5.1 ps. The whole sign-off has
+not been run on r09 yet, so the sign-off figures below are r08's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
