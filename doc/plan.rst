@@ -792,9 +792,10 @@ countdowns of at most 6 bits, since no spacing reaches 64 cycles.
    * - Total
      - 959
 
-Timing is repaired at four points: after the tree (setup at SS, hold at SS and
-FF), at global route, in shift mode after global route, and on the routed
-database with parasitics extracted for each corner. The last repair fixes what
+Timing is repaired at five points: after the tree (setup at SS, hold at SS and
+FF), at global route, in shift mode after global route, on the routed
+database with parasitics extracted for each corner, and once more after the
+second route by threshold swaps alone. The last repair fixes what
 the estimated wires hid, and r09 shows why it is needed: setup at SS lost 55 ps
 from global route to the extracted database, and a request input's hold at FF
 went from +3.9 ps to -5.1 ps (r11 lost 77 ps of setup the same way). So the
@@ -805,6 +806,16 @@ from the global route's guides with every wire cleared, because the router
 cannot hold this design with its wires in place (more than 47 GB in r12 and
 r13). That costs a second detailed route of about two hours, so the repair
 at global route should leave as little as possible to the routed repair.
+
+The second route does not give back the routed repair's slack, because every
+wire is laid again (r13 went from +0.2 ps after the repair to -38.4 ps). The
+last stage therefore swaps cells on the failing paths from LVT to SLVT, aiming
+5 ps above zero. A cell's LVT, RVT and SLVT versions have one outline and the
+same pins, and differ only in their implant layers, so a swap leaves every
+wire in place and the routed database needs no further route. The stage fails
+if the resizer made any other change. Hold is only reported there, since a
+hold buffer would need a route, and SLVT stays far under its 35% share (61
+cells in r13).
 
 
 Clock tree

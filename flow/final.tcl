@@ -1,7 +1,7 @@
 # Fill, final checks and the final database, DEF, netlist and parasitics
 source [file dirname [info script]]/load.tcl
 
-load_corner_stage 5_4_reroute {ss ff}
+load_corner_stage 5_5_vt {ss ff}
 set block [ord::get_db_block]
 
 # router's count after the repair's reroute

@@ -77,19 +77,21 @@ check-floorplan: $(PLACE_DB)
 
 # Clock tree to GDS and the hand-off views
 
-flow_late_stages := 4_1_cts 5_1_groute 5_1_shift 5_2_droute 5_3_repair 5_4_reroute
+flow_late_stages := 4_1_cts 5_1_groute 5_1_shift 5_2_droute 5_3_repair 5_4_reroute 5_5_vt
 flow_script_4_1_cts := flow/cts.tcl
 flow_script_5_1_groute := flow/groute.tcl
 flow_script_5_1_shift := flow/shift_hold.tcl
 flow_script_5_2_droute := flow/droute.tcl
 flow_script_5_3_repair := flow/route_repair.tcl
 flow_script_5_4_reroute := flow/reroute.tcl
+flow_script_5_5_vt := flow/vt_repair.tcl
 flow_input_4_1_cts := $(FLOW_BUILD)/3_3_dplace.odb $(FLOW_SDC)
 flow_input_5_1_groute := $(FLOW_BUILD)/4_1_cts.odb $(FLOW_SDC)
 flow_input_5_1_shift := $(FLOW_BUILD)/5_1_groute.odb $(FLOW_SHIFT_SDC)
 flow_input_5_2_droute := $(FLOW_BUILD)/5_1_shift.odb
 flow_input_5_3_repair := $(FLOW_BUILD)/5_2_droute.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 flow_input_5_4_reroute := $(FLOW_BUILD)/5_3_repair.odb flow/wires.tcl
+flow_input_5_5_vt := $(FLOW_BUILD)/5_4_reroute.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 $(foreach stage,$(flow_late_stages),$(eval $(call flow_stage,$(stage))))
 
 # The final stage writes 6_final.odb with its DEF, netlist and parasitics,
@@ -97,9 +99,9 @@ $(foreach stage,$(flow_late_stages),$(eval $(call flow_stage,$(stage))))
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 flow_final_outputs := $(FINAL_DB) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef
 
-$(FLOW_BUILD)/hash/6_1_final.hash: $(FLOW_BUILD)/5_4_reroute.odb $(FLOW_SDC) flow-inputs
+$(FLOW_BUILD)/hash/6_1_final.hash: $(FLOW_BUILD)/5_5_vt.odb $(FLOW_SDC) flow-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(FLOW_BUILD)/5_4_reroute.odb $(FLOW_SDC) flow/final.tcl flow/load.tcl $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $@.new
+	@{ sha256sum $(FLOW_BUILD)/5_5_vt.odb $(FLOW_SDC) flow/final.tcl flow/load.tcl $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "6_1_final: inputs changed"; fi
 
 $(FINAL_DB): $(FLOW_BUILD)/hash/6_1_final.hash
@@ -164,6 +166,13 @@ route: $(FLOW_BUILD)/5_2_droute.odb
 final: $(FINAL_DB)
 gds: $(FLOW_BUILD)/6_final.gds
 handoff: $(HANDOFF_DIR)/serpa_sch.gds
+
+# An 800-pixel copy of the final stage's layout picture, for a run record:
+# make picture PICTURE=runs/NAME.png
+.PHONY: picture
+picture: $(FINAL_DB)
+	@test -n "$(PICTURE)" || { echo "picture: give PICTURE=runs/NAME.png" >&2; exit 1; }
+	convert $(FLOW_BUILD)/reports/6_final.png -resize 800x $(PICTURE)
 
 check-clock-tree: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	@failed=0; for corner in ss tt ff; do \
