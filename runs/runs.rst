@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is setup at SS in func mode
 with 5% derate and 38 ps uncertainty, unless noted. runs/signoff.csv holds the
-main figures of the last recorded whole sign-off (run r08), as ``signoff run
+main figures of the last recorded whole sign-off (r13's final database, run r14), as ``signoff run
 --record`` wrote them. The whole sign-off on r09 ran without ``--record``, and
 its figures are in r09's record. Hold, overflow and DRC are blank until the
 stages that measure them exist.
@@ -129,3 +129,12 @@ stages that measure them exist.
      - 0 (router)
      - 109,877 (placement)
      - 17,149 (placement)
+   * - r14
+     - r13's second route (0 violations), final database and whole sign-off (FAIL: setup only); threshold swaps after the second route and sign-off's timing checks on them (pass)
+     - -38.4 (sign-off, r13's final database); +5.2 after 61 threshold swaps (sign-off)
+     - -0.4; 0.0 after the swaps
+     - 17.3 (SS), 11.0 (TT), 4.9 (FF), both modes (sign-off)
+     - 0
+     - 0 (sign-off `routing` and `drc`)
+     - 115,772 (routed)
+     - 16,789 (cells)
