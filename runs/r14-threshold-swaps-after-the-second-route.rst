@@ -154,10 +154,13 @@ The project's SLVT check on the swapped database gives 1.40% (1,620 of
 What was not run
 ----------------
 
-The checks outside the timing group (function, logic, layout and decks)
+The function and logic checks, and ``routing``, ``grid`` and ``macros``,
 ran on the database before the swaps, not after them. The swaps change
-masters only, so the GDS differs in implant layers and nothing else, but
-DRC, LVS, IR drop and power on the swapped database were not run. The
+masters only, so the GDS differs in implant layers and nothing else. On the
+swapped database and its GDS, ``signoff run --only
+drc,lvs,placement,power,ir`` (eight jobs, 29 min) passed every item: DRC
+with nothing outside the 16 stock rules in the same 73 windows, LVS, legal
+placement, 45.01 mW, and 0.746% (VDD) and 0.661% (VSS) of static drop. The
 project's own checks ran on the database before the swaps, except the SLVT
 and layer checks, which ran on both. So no whole ``make signoff`` has given
 SIGNOFF PASS yet.

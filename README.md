@@ -27,8 +27,9 @@ repair had cost (the repair had left +0.2 ps). The failures under `clocks`
 and `electrical` are only their pending rows, which nothing failed under.
 Run r14 then added a stage that swaps cells on the failing paths to SLVT,
 which leaves every wire in place: 61 swaps gave +5.2 ps, and sign-off's
-timing checks on that database pass in both modes at SS, TT and FF. The
-other checks have not yet run on the swapped database, and the ECO has only
+timing checks on that database pass in both modes at SS, TT and FF, as do
+DRC, LVS, placement, power and IR drop. The function, logic, routing, grid
+and macro checks have not yet run on the swapped database, and the ECO has only
 run its first stage, so neither revision is signed off. Every project check
 passed on r13's final database (clock tree, scan, floorplan, SLVT, layers,
 four-state), and signoff/pending is empty.
