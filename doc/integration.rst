@@ -343,7 +343,9 @@ not been built yet.
        ``serpa_sch_eco_common.tcl``, in the second revision's folder
      - The scripts that turn the base revision into the second: the first
        moves the pins and drivers and routes them globally, the second routes
-       them in detail and writes the views, and both read the third
+       every net in detail, and both read the third. The threshold swaps and
+       the final database that follow are made by the base flow's own last
+       two stages, run on the second revision's build with its constraints
 
 The block is one hardened level, laid out flat, so its timing views cover
 every path inside it and the top level needs no timing of its own below the

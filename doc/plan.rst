@@ -937,12 +937,16 @@ script:
 3. moves B's DFI port buffers next to the new pins and resizes them where the
    longer nets need it,
 4. routes the nets whose pins moved again, globally, and writes a checkpoint,
-5. in a second stage, routes them in detail and writes the database, the
-   netlist, the parasitics and the GDS of the second revision.
+5. in a second stage, routes every net in detail from that global route,
+   since the router cannot take this design with its wires in place,
+6. repairs setup by threshold swaps and writes the final database, netlist
+   and parasitics, by the base's own last two stages run on the ECO's build
+   with the second revision's constraints,
+7. reports the moved ports, and writes the GDS and the hand-off views.
 
 The clock tree is frozen. No clock buffer or gate is added, removed or resized,
 and insertion delay and skew hold. At most 3% of the instances may be added,
-resized or moved, which is about 3,600 at the base's 120,000 instances
+resized or moved, which is 3,585 of the base's 119,500 instances in run r14
 (taps included, fill left out). The plan needs a few hundred at most. B's DFI flops are already in the south-east quadrant, so none
 has to move. A port flop that does move keeps its clock leaf and its place in
 its scan chain.

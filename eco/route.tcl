@@ -1,4 +1,4 @@
-# Second revision: detailed route of the moved nets, fill, and the views
+# Second revision: detailed route of the moved nets
 source [file dirname [info script]]/common.tcl
 
 set odb $eco_build/eco_1_place.odb
@@ -32,45 +32,12 @@ if {[ant::antenna_violation_count] > 0} {
   fail "[ant::antenna_violation_count] antenna violations, and the kit has no diode"
 }
 
-# fill where the drivers were and around the new ones
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies 0
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  fail "$unrouted signal nets have no wires"
-}
-
-write_db $eco_build/6_final.odb
-write_def $eco_build/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $eco_build/6_final.v
-puts "wrote $eco_build/6_final.odb, .def and .v"
-
-# Extraction drops the router's patches, so it follows the writes.
-read_corner_views $corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $eco_build/6_final.spef
-}
-puts "wrote $eco_build/6_final.spef"
-
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-foreach corner $corners {
-  read_spef -corner $corner $eco_build/6_final.spef
-}
-file delete $port_report
-report_ports "second revision"
-set report $reports/eco.rpt
-file delete $report
-report_corner_slack "second revision" $report
-report_corner_slack "second revision"
-puts "eco: wrote the second revision; its changed instances and clock tree are checked against the base by make check-eco-changes and check-eco-clock-tree"
+# The rest follows the base's last stages, run on this build: threshold
+# swaps for setup (flow/vt_repair.tcl), then fill, the final database and
+# its parasitics (flow/final.tcl). Both read the checkpoint under the base's
+# stage name.
+set channel [open $reports/5_4_reroute.rpt w]
+puts $channel "violations $violations"
+close $channel
+write_db $eco_build/5_4_reroute.odb
+puts "wrote $eco_build/5_4_reroute.odb"

@@ -69,7 +69,7 @@ summary="$$(printf '%-22s %s' signoff "$$(tail -n 1 $(5)/signoff.log)")"; \
 for check in $(6); do \
   log=$(5)/$$check.log; \
   echo "make $$check > $$log"; \
-  $(MAKE) --no-print-directory $$check $(7) CHECKS_DIR=$(5) CHECK_SELFTEST= > $$log 2>&1; \
+  $(MAKE) --no-print-directory $$check $(7) CHECKS_DIR=$(5) CHECK_SELFTEST= CHECK_BUILD=0 > $$log 2>&1; \
   if [ $$? -eq 0 ]; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
   detail=$$(grep -m 1 '^FAIL' $$log || grep -v -e '^ *$$' -e '^make\[' $$log | tail -n 1); \
   [ -n "$$detail" ] || detail=$$(tail -n 1 $$log); \
@@ -80,17 +80,25 @@ if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; \
 echo "$(1): the command and every own check passed"
 endef
 
-# Both revisions are signed off, the second even when the base fails, and
-# the target fails if either does.
-.PHONY: signoff signoff-base
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+# Both revisions are built first, then signed off side by side, each on
+# half the threads, and the target fails if either run fails. Each run
+# applies the release bars, so an open item fails it.
+SIGNOFF_FLAGS ?= --release
+signoff_threads = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+.PHONY: signoff signoff-base signoff-base-run signoff-eco-run
+signoff: final gds handoff eco eco-gds eco-handoff
+	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
+	@$(MAKE) --no-print-directory signoff-base-run THREADS=$(signoff_threads) > $(CHECKS_DIR)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-run THREADS=$(signoff_threads) > $(ECO_CHECKS_DIR)/signoff-eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	for log in $(CHECKS_DIR)/signoff-base.log $(ECO_CHECKS_DIR)/signoff-eco.log; do echo "== $$log"; tail -n 12 $$log; done; \
 	exit $$status
 
 # the base, with its figures recorded in runs/signoff.csv
 signoff_checks := check-floorplan check-clock-tree check-scan check-vt check-layers xcheck
 
 signoff-base: final gds handoff
-	$(call signoff_and_checks,signoff-base,$(SIGNOFF_CONFIG),--record,$(SIGNOFF_OUT),$(CHECKS_DIR),$(signoff_checks),CHECK_DB=$(ROUTED_DB) CLOCK_STAGE=6_final)
+	@$(MAKE) --no-print-directory signoff-base-run
+
+signoff-base-run:
+	$(call signoff_and_checks,signoff-base,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS) --record,$(SIGNOFF_OUT),$(CHECKS_DIR),$(signoff_checks),CHECK_DB=$(ROUTED_DB) CLOCK_STAGE=6_final)

@@ -8,43 +8,59 @@ ECO_SIGNOFF_OUT ?= build/signoff/serpa_sch_eco
 
 eco_env = FLOW_BUILD='$(FLOW_BUILD)' ECO_BUILD='$(ECO_BUILD)' FLOW_SDC='$(ECO_SDC)' \
   FLOW_SETTINGS='$(FLOW_SETTINGS)' THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
-eco_view_env = FLOW_BUILD='$(ECO_BUILD)' FLOW_SDC='$(ECO_SDC)' FLOW_SETTINGS='$(FLOW_SETTINGS)' \
-  THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
+eco_view_env = FLOW_BUILD='$(ECO_BUILD)' FLOW_SDC='$(ECO_SDC)' FLOW_SHIFT_SDC='$(FLOW_SHIFT_SDC)' \
+  FLOW_SETTINGS='$(FLOW_SETTINGS)' THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
 eco_outputs := $(ECO_DB) $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef
 
 .PHONY: eco eco-gds eco-handoff
 
 # Stage one moves the pins and drivers and routes them globally, stage two
-# routes them in detail and writes the views, each from its own checkpoint.
+# routes every net in detail. Stages three and four are the base's own
+# scripts run on this build, with the second revision's constraints:
+# threshold swaps for setup, then fill and the final views. Stage five
+# reports the moved ports and the slack.
 ECO_PLACE_DB := $(ECO_BUILD)/eco_1_place.odb
+ECO_ROUTE_DB := $(ECO_BUILD)/5_4_reroute.odb
+ECO_VT_DB := $(ECO_BUILD)/5_5_vt.odb
+ECO_REPORT := $(ECO_BUILD)/reports/eco.rpt
 
-$(ECO_BUILD)/hash/eco_1_place.hash: $(FINAL_DB) $(ECO_SDC) flow-inputs
-	@mkdir -p $(@D)
-	@{ sha256sum $(FINAL_DB) $(FLOW_BUILD)/6_final.spef $(ECO_SDC) eco/eco.tcl eco/common.tcl flow/load.tcl \
-	  $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco_1_place: inputs changed"; fi
+eco_input_eco_1_place := $(FINAL_DB) $(FLOW_BUILD)/6_final.spef $(ECO_SDC) eco/eco.tcl eco/common.tcl
+eco_input_eco_2_route := $(ECO_PLACE_DB) $(ECO_SDC) eco/route.tcl eco/common.tcl flow/wires.tcl
+eco_input_eco_3_vt := $(ECO_ROUTE_DB) $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/vt_repair.tcl
+eco_input_eco_4_final := $(ECO_VT_DB) $(ECO_SDC) flow/final.tcl
+eco_input_eco_5_ports := $(ECO_DB) $(ECO_BUILD)/6_final.spef $(ECO_SDC) eco/ports.tcl eco/common.tcl
 
-$(ECO_BUILD)/hash/eco_2_route.hash: $(ECO_PLACE_DB) $(ECO_SDC) flow-inputs
-	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_PLACE_DB) $(ECO_SDC) eco/route.tcl eco/common.tcl flow/wires.tcl flow/load.tcl $(FLOW_SETTINGS) \
-	  && echo '$(flow_version)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco_2_route: inputs changed"; fi
-
-# one ECO stage: checkpoint, script, hash, and the files removed on failure
+# one ECO stage: name, script, outputs (the first is the target, all are
+# removed on failure) and environment
 define eco_stage
-$(1): $(ECO_BUILD)/hash/$(2).hash
-	@mkdir -p $(ECO_BUILD)/logs
-	@echo 'openroad $(3) > $(ECO_BUILD)/logs/$(2).log'
-	@$(eco_env) /usr/bin/time -o $(ECO_BUILD)/logs/$(2).time -f '$(2): %e s, %M KB peak' \
-	  openroad -no_init -exit -log $(ECO_BUILD)/logs/$(2).log $(3) > /dev/null 2>&1; \
-	  status=$$$$?; $(flow_console) $(ECO_BUILD)/logs/$(2).log; cat $(ECO_BUILD)/logs/$(2).time; \
-	  if [ $$$$status -ne 0 ]; then tail -n 20 $(ECO_BUILD)/logs/$(2).log; rm -f $(4); \
-	    echo "$(2) failed, see $(ECO_BUILD)/logs/$(2).log" >&2; exit 1; fi
-endef
-$(eval $(call eco_stage,$(ECO_PLACE_DB),eco_1_place,eco/eco.tcl,$(ECO_PLACE_DB)))
-$(eval $(call eco_stage,$(ECO_DB),eco_2_route,eco/route.tcl,$(eco_outputs)))
+$(ECO_BUILD)/hash/$(1).hash: $(eco_input_$(1)) flow-inputs
+	@mkdir -p $$(@D)
+	@{ sha256sum $(eco_input_$(1)) flow/load.tcl $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
-eco: $(ECO_DB)
+$(firstword $(3)): $(ECO_BUILD)/hash/$(1).hash
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo 'openroad $(2) > $(ECO_BUILD)/logs/$(1).log'
+	@$(4) /usr/bin/time -o $(ECO_BUILD)/logs/$(1).time -f '$(1): %e s, %M KB peak' \
+	  openroad -no_init -exit -log $(ECO_BUILD)/logs/$(1).log $(2) > /dev/null 2>&1; \
+	  status=$$$$?; $(flow_console) $(ECO_BUILD)/logs/$(1).log; cat $(ECO_BUILD)/logs/$(1).time; \
+	  if [ $$$$status -ne 0 ]; then tail -n 20 $(ECO_BUILD)/logs/$(1).log; rm -f $(3); \
+	    echo "$(1) failed, see $(ECO_BUILD)/logs/$(1).log" >&2; exit 1; fi
+endef
+$(eval $(call eco_stage,eco_1_place,eco/eco.tcl,$(ECO_PLACE_DB),$(eco_env)))
+$(eval $(call eco_stage,eco_2_route,eco/route.tcl,$(ECO_ROUTE_DB),$(eco_env)))
+$(eval $(call eco_stage,eco_3_vt,flow/vt_repair.tcl,$(ECO_VT_DB),$(eco_view_env)))
+$(eval $(call eco_stage,eco_4_final,flow/final.tcl,$(eco_outputs),$(eco_view_env)))
+$(eval $(call eco_stage,eco_5_ports,eco/ports.tcl,$(ECO_REPORT),$(eco_env)))
+
+eco: $(ECO_DB) $(ECO_REPORT)
+
+# the second revision's layout picture for a run record:
+# make eco-picture PICTURE=runs/NAME.png
+.PHONY: eco-picture
+eco-picture: $(ECO_DB)
+	@test -n "$(PICTURE)" || { echo "eco-picture: give PICTURE=runs/NAME.png" >&2; exit 1; }
+	convert $(ECO_BUILD)/reports/6_final.png -resize 800x $(PICTURE)
 
 # GDS of the second revision, by the base's script on the ECO's DEF
 $(ECO_BUILD)/hash/eco_gds.hash: $(ECO_DB) flow-inputs
@@ -63,8 +79,9 @@ eco-gds: $(ECO_BUILD)/6_final.gds
 
 # Hand-off views by the base's script, one view and corner a session. The
 # script writes the abstract only in a session of the mode named func, so a
-# last session with the base constraints gives the LEF, and its constraints
-# are dropped for the second revision's under the base's file name.
+# session with the base constraints gives the LEF, and its constraints are
+# replaced by the second revision's under the base's file name once all the
+# sessions, side by side, have ended.
 eco_handoff_sessions := liberty:func_eco:ss liberty:func_eco:tt liberty:func_eco:ff constraints:func_eco:ss \
   constraints:shift:ss constraints:func:ss
 
@@ -77,14 +94,7 @@ $(ECO_BUILD)/hash/eco_handoff.hash: $(ECO_DB) $(ECO_BUILD)/6_final.gds flow-inpu
 
 $(ECO_HANDOFF_DIR)/serpa_sch.gds: $(ECO_BUILD)/hash/eco_handoff.hash
 	@rm -rf $(ECO_HANDOFF_DIR) && mkdir -p $(ECO_HANDOFF_DIR)
-	@for session in $(eco_handoff_sessions); do \
-	  IFS=: read view mode corner <<< "$$session"; log=$(ECO_BUILD)/logs/eco_handoff_$${view}_$${mode}_$$corner.log; \
-	  echo "openroad flow/handoff.tcl > $$log"; \
-	  $(eco_view_env) HANDOFF_VIEW=$$view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	    openroad -no_init -exit -log $$log flow/handoff.tcl > /dev/null 2>&1; \
-	  status=$$?; $(flow_console) $$log; \
-	  if [ $$status -ne 0 ]; then tail -n 20 $$log; rm -rf $(ECO_HANDOFF_DIR); echo "hand-off failed, see $$log" >&2; exit 1; fi; \
-	done
+	$(call handoff_run,$(eco_handoff_sessions),$(ECO_BUILD)/logs/eco_handoff_,$(eco_view_env),$(ECO_HANDOFF_DIR))
 	@mv $(ECO_HANDOFF_DIR)/serpa_sch_func_eco.sdc $(ECO_HANDOFF_DIR)/serpa_sch_func.sdc
 	@cp $(ECO_BUILD)/6_final.v $(ECO_HANDOFF_DIR)/serpa_sch.v
 	@cp $(ECO_BUILD)/6_final.spef $(ECO_HANDOFF_DIR)/serpa_sch.spef
@@ -106,5 +116,8 @@ eco_check_vars := FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=$(ECO_SDC) CLOCK_STAGE=6_fina
   ROUTED_DB=$(ECO_DB) ECO_BASE_DB=$(FINAL_DB) SCAN_CHAINS=$(SCAN_CHAINS)
 
 .PHONY: signoff-eco
-signoff-eco: eco-gds eco-handoff
-	$(call signoff_and_checks,signoff-eco,$(ECO_SIGNOFF_CONFIG),,$(ECO_SIGNOFF_OUT),$(ECO_CHECKS_DIR),$(eco_checks),$(eco_check_vars))
+signoff-eco: eco eco-gds eco-handoff
+	@$(MAKE) --no-print-directory signoff-eco-run
+
+signoff-eco-run:
+	$(call signoff_and_checks,signoff-eco,$(ECO_SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT),$(ECO_CHECKS_DIR),$(eco_checks),$(eco_check_vars))

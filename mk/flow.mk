@@ -71,7 +71,12 @@ congestion: $(PLACE_DB)
 	  status=$$?; sed -n '/GRT-0096/,/GRT-0018/p' $(FLOW_BUILD)/logs/3_3_congestion.log; \
 	  cat $(FLOW_BUILD)/logs/3_3_congestion.time; exit $$status
 
-check-floorplan: $(PLACE_DB)
+# Inside a sign-off run the checks build nothing (CHECK_BUILD=0), so that
+# the two revisions' runs, side by side, never both test a checkpoint's hash.
+CHECK_BUILD ?= 1
+check_needs = $(if $(filter 1,$(CHECK_BUILD)),$(1))
+
+check-floorplan: $(call check_needs,$(PLACE_DB))
 	@$(flow_env) openroad -no_init -exit checks/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; $(flow_console) $(FLOW_BUILD)/logs/check_floorplan.log; exit $$status
 
@@ -129,8 +134,24 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/hash/6_2_gds.hash
 	  status=$$?; grep -v '^\[INFO' $(FLOW_BUILD)/logs/6_2_gds.log; cat $(FLOW_BUILD)/logs/6_2_gds.time; \
 	  if [ $$status -ne 0 ]; then rm -f $@; echo "6_2_gds failed, see $(FLOW_BUILD)/logs/6_2_gds.log" >&2; exit 1; fi
 
+# the hand-off sessions side by side. Arguments: sessions (view:mode:corner),
+# log prefix, environment and folder
+define handoff_run
+@jobs=""; for session in $(1); do \
+  IFS=: read view mode corner <<< "$$session"; log=$(2)$${view}_$${mode}_$$corner.log; \
+  echo "openroad flow/handoff.tcl > $$log"; \
+  $(3) HANDOFF_VIEW=$$view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+    openroad -no_init -exit -log $$log flow/handoff.tcl > /dev/null 2>&1 & jobs="$$jobs $$!:$$log"; \
+done; \
+failed=0; for job in $$jobs; do \
+  if wait $${job%:*}; then $(flow_console) $${job#*:}; else tail -n 20 $${job#*:}; failed=1; fi; \
+done; \
+if [ $$failed -ne 0 ]; then rm -rf $(4); echo "hand-off failed, see the logs above" >&2; exit 1; fi
+endef
+
 # Hand-off views: a Liberty model for each corner, each in a session of its
-# own, the constraints of each mode, and the abstract with the functional ones
+# own, the constraints of each mode, and the abstract with the functional
+# ones. The sessions run side by side.
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
 handoff_sessions := liberty:func:ss liberty:func:tt liberty:func:ff constraints:func:ss constraints:shift:ss
 
@@ -142,14 +163,7 @@ $(FLOW_BUILD)/hash/6_3_handoff.hash: $(FINAL_DB) $(FLOW_BUILD)/6_final.gds flow-
 
 $(HANDOFF_DIR)/serpa_sch.gds: $(FLOW_BUILD)/hash/6_3_handoff.hash
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@for session in $(handoff_sessions); do \
-	  IFS=: read view mode corner <<< "$$session"; log=$(FLOW_BUILD)/logs/6_3_handoff_$${view}_$${mode}_$$corner.log; \
-	  echo "openroad flow/handoff.tcl > $$log"; \
-	  $(flow_env) HANDOFF_VIEW=$$view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	    openroad -no_init -exit -log $$log flow/handoff.tcl > /dev/null 2>&1; \
-	  status=$$?; $(flow_console) $$log; \
-	  if [ $$status -ne 0 ]; then tail -n 20 $$log; rm -rf $(HANDOFF_DIR); echo "hand-off failed, see $$log" >&2; exit 1; fi; \
-	done
+	$(call handoff_run,$(handoff_sessions),$(FLOW_BUILD)/logs/6_3_handoff_,$(flow_env),$(HANDOFF_DIR))
 	@cp $(FLOW_BUILD)/6_final.v $(HANDOFF_DIR)/serpa_sch.v
 	@cp $(FLOW_BUILD)/6_final.spef $(HANDOFF_DIR)/serpa_sch.spef
 	@cp $(FLOW_BUILD)/6_final.gds $@
@@ -174,7 +188,7 @@ picture: $(FINAL_DB)
 	@test -n "$(PICTURE)" || { echo "picture: give PICTURE=runs/NAME.png" >&2; exit 1; }
 	convert $(FLOW_BUILD)/reports/6_final.png -resize 800x $(PICTURE)
 
-check-clock-tree: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+check-clock-tree: $(call check_needs,$(FLOW_BUILD)/$(CLOCK_STAGE).odb)
 	@failed=0; for corner in ss tt ff; do \
 	  log=$(FLOW_BUILD)/logs/check_clock_tree_$(CLOCK_STAGE)_$$corner.log; \
 	  $(flow_env) CLOCK_CORNER=$$corner CLOCK_STAGE=$(CLOCK_STAGE) $(clock_limits) \

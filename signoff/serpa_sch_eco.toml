@@ -93,13 +93,13 @@ reason = "held while the acknowledge is high; the ring takes them on the synchro
 start = "build/serpa_sch/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline"]
 
-# At most 3% of the base's instances, about 120,000 with the taps in runs
-# r09 and r10, may be added, resized or moved. The project's own count
-# (make check-eco-changes) takes 3% of the base's exact count.
+# At most 3% of the base's instances may be added, resized or moved: 3,585
+# of the 119,500 of run r14 (taps included, fill left out). The project's
+# own count (make check-eco-changes) takes 3% of the base's exact count.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 3600
+max = 3585
 
 [power]
 workload = "test=workload"
