@@ -86,12 +86,18 @@ endef
 SIGNOFF_FLAGS ?= --release
 signoff_threads = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 .PHONY: signoff signoff-base signoff-base-run signoff-eco-run
+# The clock-tree comparison reads the base's clock reports, which the base's
+# run writes, so it follows both runs.
 signoff: final gds handoff eco eco-gds eco-handoff
 	@mkdir -p $(CHECKS_DIR) $(ECO_CHECKS_DIR)
 	@$(MAKE) --no-print-directory signoff-base-run THREADS=$(signoff_threads) > $(CHECKS_DIR)/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco-run THREADS=$(signoff_threads) > $(ECO_CHECKS_DIR)/signoff-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-eco-run THREADS=$(signoff_threads) eco_checks='$(filter-out check-eco-clock-tree,$(eco_checks))' \
+	  > $(ECO_CHECKS_DIR)/signoff-eco.log 2>&1 & eco=$$!; \
 	status=0; wait $$base || status=1; wait $$eco || status=1; \
 	for log in $(CHECKS_DIR)/signoff-base.log $(ECO_CHECKS_DIR)/signoff-eco.log; do echo "== $$log"; tail -n 12 $$log; done; \
+	log=$(ECO_CHECKS_DIR)/check-eco-clock-tree.log; echo "make check-eco-clock-tree > $$log"; \
+	if $(MAKE) --no-print-directory check-eco-clock-tree $(eco_check_vars) CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_SELFTEST= CHECK_BUILD=0 > $$log 2>&1; \
+	then echo "check-eco-clock-tree   PASS, $$(tail -n 1 $$log)"; else echo "check-eco-clock-tree   FAIL, $$(tail -n 1 $$log)"; status=1; fi; \
 	exit $$status
 
 # the base, with its figures recorded in runs/signoff.csv

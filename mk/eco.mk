@@ -52,6 +52,7 @@ $(eval $(call eco_stage,eco_2_route,eco/route.tcl,$(ECO_ROUTE_DB),$(eco_env)))
 $(eval $(call eco_stage,eco_3_vt,flow/vt_repair.tcl,$(ECO_VT_DB),$(eco_view_env)))
 $(eval $(call eco_stage,eco_4_final,flow/final.tcl,$(eco_outputs),$(eco_view_env)))
 $(eval $(call eco_stage,eco_5_ports,eco/ports.tcl,$(ECO_REPORT),$(eco_env)))
+$(filter-out $(ECO_DB),$(eco_outputs)): $(ECO_DB) ;
 
 eco: $(ECO_DB) $(ECO_REPORT)
 
