@@ -82,7 +82,11 @@ endef
 
 # Both revisions are built first, then signed off side by side, each on
 # half the threads, and the target fails if either run fails. Each run
-# applies the release bars, so an open item fails it.
+# applies the release bars, so an open item fails it, and compares its main
+# figures with runs/signoff.csv. A run can't both record and release, so
+# after a change that moves the figures each revision is first run with
+# SIGNOFF_FLAGS=--record (make signoff-base, make signoff-eco) and the file
+# is committed.
 SIGNOFF_FLAGS ?= --release
 signoff_threads = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 .PHONY: signoff signoff-base signoff-base-run signoff-eco-run
@@ -100,11 +104,11 @@ signoff: final gds handoff eco eco-gds eco-handoff
 	then echo "check-eco-clock-tree   PASS, $$(tail -n 1 $$log)"; else echo "check-eco-clock-tree   FAIL, $$(tail -n 1 $$log)"; status=1; fi; \
 	exit $$status
 
-# the base, with its figures recorded in runs/signoff.csv
+# the base alone
 signoff_checks := check-floorplan check-clock-tree check-scan check-vt check-layers xcheck
 
 signoff-base: final gds handoff
 	@$(MAKE) --no-print-directory signoff-base-run
 
 signoff-base-run:
-	$(call signoff_and_checks,signoff-base,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS) --record,$(SIGNOFF_OUT),$(CHECKS_DIR),$(signoff_checks),CHECK_DB=$(ROUTED_DB) CLOCK_STAGE=6_final)
+	$(call signoff_and_checks,signoff-base,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS),$(SIGNOFF_OUT),$(CHECKS_DIR),$(signoff_checks),CHECK_DB=$(ROUTED_DB) CLOCK_STAGE=6_final)

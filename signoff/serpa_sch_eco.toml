@@ -102,4 +102,4 @@ value = "cells_added + cells_resized + cells_moved"
 max = 3585
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

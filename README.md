@@ -84,7 +84,7 @@ a cache folder. A stage is redone when the content of its inputs changes.
 | `make eco`, `make eco-gds`, `make eco-handoff` | the second revision from the base's final database: pin and driver moves with their global route, detailed route, threshold swaps, final database and port report, then its GDS and hand-off views in build/eco/ |
 | `make check-eco-changes`, `make check-eco-clock-tree` | the second revision's added, resized and moved instances against 3% of the base's, and its clock cells, insertion delay and skew against the base's |
 | `make eco-picture PICTURE=runs/NAME.png` | the same picture of the second revision |
-| `make signoff` | builds both revisions to GDS and hand-off views, then runs `signoff run --release` on each side by side (the base's with `--record`, into runs/signoff.csv) and every own check above on each; `make signoff-base` and `make signoff-eco` do one revision |
+| `make signoff` | builds both revisions to GDS and hand-off views, then runs `signoff run --release` on each side by side and every own check above on each; `make signoff-base` and `make signoff-eco` do one revision, and with `SIGNOFF_FLAGS=--record` write its figures to runs/signoff.csv, which a release compares with |
 
 The test command, which CI runs through `.ci/run`, is `bash .ci/run`: it runs
 `signoff run signoff/serpa_sch.toml --only lock,design,bench,coverage,mutants`, the flow
