@@ -307,9 +307,10 @@ Hand-off views
 The views below are what the chip team receives for each revision. ``make
 handoff`` writes the base revision's into build/serpa_sch/handoff/, and ``make
 eco-handoff`` the second revision's into build/eco/handoff/, from the final
-database of each. They are built, never committed. Run r08 wrote the base
-views last; runs r09 and r10 did not write them, and the second revision has
-not been built yet.
+database of each. They are built, never committed. Run r15 last built both
+sets, the base's from r14's final database (after the threshold swaps) and
+the second revision's from its own final database. No check has read them
+yet.
 
 .. list-table::
    :header-rows: 1

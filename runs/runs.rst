@@ -138,3 +138,12 @@ stages that measure them exist.
      - 0 (sign-off `routing` and `drc`)
      - 115,772 (routed)
      - 16,789 (cells)
+   * - r15
+     - second revision on r14's final database: detailed route, threshold swaps, final database, GDS and hand-off views; whole sign-off of both revisions cut off before a verdict
+     - +5.2 (flow, second revision after 7 swaps); -4.2 after its route
+     - 0.0
+     - 17.3 (SS), 4.5 (FF), func mode (flow)
+     - 0
+     - 0 (router)
+     - 42 instances changed of 119,500
+     - 16,789 (cells, base)
