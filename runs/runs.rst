@@ -147,3 +147,12 @@ stages that measure them exist.
      - 0 (router)
      - 42 instances changed of 119,500
      - 16,789 (cells, base)
+   * - r16
+     - both revisions rebuilt from an empty build folder on a new machine (every stage repeated r13 to r15); whole sign-off of both cut off again before a verdict
+     - +5.2 (flow, both revisions)
+     - 0.0
+     - 17.3 (SS), 4.9 (FF) base; 17.3 (SS), 4.5 (FF) second revision (flow)
+     - 0
+     - 0 (router)
+     - 115,772 (routed, base)
+     - 16,789 (cells, base)
