@@ -307,10 +307,10 @@ Hand-off views
 The views below are what the chip team receives for each revision. ``make
 handoff`` writes the base revision's into build/serpa_sch/handoff/, and ``make
 eco-handoff`` the second revision's into build/eco/handoff/, from the final
-database of each. They are built, never committed. Run r15 last built both
-sets, the base's from r14's final database (after the threshold swaps) and
-the second revision's from its own final database. No check has read them
-yet.
+database of each. They are built, never committed. Run r17 last built both
+sets, each from the final database that its sign-off run passed. The GDS
+and netlist of each set are byte copies of the files that sign-off judged.
+No check has read the Liberty and LEF views.
 
 .. list-table::
    :header-rows: 1

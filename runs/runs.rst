@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is setup at SS in func mode
 with 5% derate and 38 ps uncertainty, unless noted. runs/signoff.csv holds the
-main figures of the last recorded whole sign-off (r13's final database, run r14), as ``signoff run
+main figures of the last recorded whole sign-off of both revisions (run r17), as ``signoff run
 --record`` wrote them. The whole sign-off on r09 ran without ``--record``, and
 its figures are in r09's record. Hold, overflow and DRC are blank until the
 stages that measure them exist.
@@ -156,3 +156,12 @@ stages that measure them exist.
      - 0 (router)
      - 115,772 (routed, base)
      - 16,789 (cells, base)
+   * - r17
+     - both revisions rebuilt from an empty build folder; whole sign-off of both with ``--record``: SIGNOFF PASS on each, and every own check passed
+     - +5.2 (sign-off, both revisions)
+     - 0.0
+     - 17.3 (SS), 11.0 (TT), 4.9 (FF) base; 17.3, 10.9, 4.5 second revision (sign-off, both modes)
+     - 0
+     - 0 (sign-off `routing` and `drc`)
+     - 115,772 (placed)
+     - 16,789 (cells)

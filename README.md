@@ -12,49 +12,45 @@ own Yosys and OpenROAD Tcl flow driven by make.
 
 ![serpa_sch after routing and the threshold swaps, run r14](runs/r14-final.png)
 
-**Status: not signed off.** RTL, testbench, protocol models, constraints and
-the flow from synthesis to GDS and the hand-off views are written. The RTL
-was frozen at commit ebfb79c ("Core ready to the ring held low 32 cycles
-after a core reset"); a later RTL change names the review row or failing
-test that calls for it.
+![Second revision, with sub-channel B's DFI bus on the east edge, run r15](runs/r15-eco-final.png)
 
-The last whole `signoff run` ran on run r13's final database (commit
-0e8f346, runs/r14-threshold-swaps-after-the-second-route.rst). Its verdict
-is FAIL with 25 checks passing: function, logic, layout, DRC, LVS, IR drop,
-power, electrical and clocks all pass, and the one miss is setup at SS in
-func mode, -38.4 ps on 34 endpoints, which the second route after the
-repair had cost (the repair had left +0.2 ps). The failures under `clocks`
-and `electrical` are only their pending rows, which nothing failed under.
-Run r14 then added a stage that swaps cells on the failing paths to SLVT,
-which leaves every wire in place: 61 swaps gave +5.2 ps, and sign-off's
-timing checks on that database pass in both modes at SS, TT and FF, as do
-DRC, LVS, placement, power and IR drop. The function, logic, routing, grid
-and macro checks have not yet run on the swapped database, and the ECO has only
-run its first stage, so neither revision is signed off. Every project check
-passed on r13's final database (clock tree, scan, floorplan, SLVT, layers,
-four-state), and signoff/pending is empty.
+**Status: both revisions signed off; release 1.0 not made.** Run r17
+(runs/r17-whole-sign-off-of-both.rst, commit ce160dd) rebuilt the base
+revision and the second revision from an empty build folder with one `make
+signoff SIGNOFF_FLAGS=--record THREADS=14`, and gave SIGNOFF PASS on
+`serpa_sch` (28 checks passed) and on `serpa_sch-eco` (29 passed), and every
+own check passed: clock tree, scan shift, SLVT share and layers on both,
+floorplan and four-state on the base, and the second revision's
+changed-instance count and clock-tree comparison against the base. signoff/pending is empty. That run
+wrote runs/signoff.csv. The release run (`make signoff`, which applies
+`--release` to both configurations and compares with that record) has not
+run yet, so release 1.0 is not made.
+
+The RTL was frozen at commit ebfb79c ("Core ready to the ring held low 32
+cycles after a core reset"); a later RTL change names the review row or
+failing test that calls for it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Column command rate on row hits | every 2 cycles (`column_interval` at most 2.0) | 2.000 | bench `test=workload` |
 | Row hit into an idle sub-channel | at most 10 cycles | 6 | bench `test=workload` |
-| Core clock at SS, 0.63 V, 100 C | 1,250 ps; placed WNS within 62 ps | r14 sign-off (timing checks): +5.2 ps (u_subch_a.issue_fields[26] to issue_precharge), TT +323.1 ps, FF +466.4 ps; r13 final, whole sign-off: -38.4 ps (TNS -0.4 ns, 34 endpoints) after the second route, where the repair had left +0.2 ps | r13, r14 |
-| Hold at SS and FF | 8 ps uncertainty, no negative slack | r14 sign-off, func and shift modes: 17.3 ps (SS), 11.0 ps (TT), 4.9 ps (FF); the same on r13's final database | r13, r14 |
-| Size | at most 110,000 synthesized cells without buffers and ties (the specification's planned size at 24 entries, corrected from the first syntheses), ceiling ratio 1.5 | 102,387 synthesized without buffers and ties (111,599 in all), 115,772 placed after routing (taps and fill aside) | r13, sign-off `size` |
+| Core clock at SS, 0.63 V, 100 C | 1,250 ps; placed WNS within 62 ps | sign-off `slack`, func mode: +5.2 ps at SS (u_subch_a.issue_fields[26] to issue_precharge), +323.1 ps at TT, +466.4 ps at FF; shift mode +1,068.9 ps at SS; equal to the flow's last report | r17 |
+| Hold at SS and FF | 8 ps uncertainty, no negative slack | sign-off `slack`, func and shift modes: 17.3 ps (SS), 11.0 ps (TT), 4.9 ps (FF) | r17 |
+| Size | at most 110,000 synthesized cells without buffers and ties (the specification's planned size at 24 entries, corrected from the first syntheses), ceiling ratio 1.5 | 1.0239e+05 synthesized without buffers and ties (111,599 in all), 115,772 placed after routing (taps and fill aside) | r17, sign-off `size` |
 | Queue depth | 24 to 48, nearest the planned size | 24 (the smallest allowed) | r01, r02 |
 | Utilization at the start of placement | 52% | 51.9% (51.8% after detailed placement) | r10 to r12 |
-| Outline | 1.8:1 rectangle; die at most 35,600 um2 (goal at RTL freeze) | 251.86 x 139.86 um die (35,225 um2), 244.08 x 135.54 um core (1.801:1) | r08 to r10, sign-off `goals` |
+| Outline | 1.8:1 rectangle; die at most 35,600 um2 (goal at RTL freeze) | 251.86 x 139.86 um die (35,225 um2), 244.08 x 135.54 um core (1.801:1) | r17, sign-off `goals`; `make check-floorplan` |
 | Setup and hold uncertainty | 38 ps and 8 ps, hold also at FF | in both SDC files | |
-| Insertion delay and skew | at most 350 ps and 80 ps at every corner | final database, extracted (the project's clock check): 300.8 ps and 63.1 ps at SS, 222.2 and 47.7 ps at TT, 179.8 and 42.2 ps at FF; sign-off: port-register skew 17.0 ps at SS, clock-pin slew at most 39.7 ps at TT (`clocks` passes) | r13 final (the swaps change no clock cell), `make check-clock-tree`, sign-off `clocks` |
-| Global route overflow, routing violations | none | no overflow, no router violation (r09, r11 to r13); sign-off `routing` on r13's final database: 0 violations, 0 shorts, 0 opens | r13 |
-| DRC | no class of error beyond a stock block's | none outside the 16 rules that stock blocks break, in the 73 windows checked; LVS (pins and nets) passes | r13, sign-off `drc`, `lvs` |
-| Port budgets | requests 560 ps in, DFI 500 ps out, rret and wpull 560 ps out, ring 4 ns | met within the setup figures above; sign-off `sdc` and `constrained` pass | r13, r14 |
-| SLVT share | at most 35% of cells | 1.40% (1,620 of 115,772 cells) after the threshold swaps | r14, `make check-vt` |
-| Signal layers | M1 to M7 | no signal or clock wire above M7 | r14, `make check-layers` |
-| Power, static IR drop | 3% per rail, 1.2 mW per SRAM | 45.0 mW on the workload; static drop 0.75% on VDD (5.22 mV) and 0.66% on VSS (4.63 mV), worst at sub-channel B's bank RAM 2 (SRAM power an estimate) | r13, sign-off `power`, `ir` |
-| Line and branch coverage | 90% each | 99.65% and 98.91% | r13, sign-off `coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 (survivors in the r14 record) | r13, sign-off `mutants` |
-| Second revision (ECO) | DFI B on the east edge, 625 ps budgets | its first stage ran on r14's final database (35 drivers moved by at most 0.4 um, 72 nets rerouted globally, 88 pins on the east edge); its detailed route, views and sign-off have not run | r14 |
+| Insertion delay and skew | at most 350 ps and 80 ps at every corner | final database, extracted (the project's clock check): 300.8 ps and 63.1 ps at SS, 222.2 and 47.7 ps at TT, 179.8 and 42.2 ps at FF; sign-off: port-register skew 17.0 ps at SS, clock-pin slew at most 39.7 ps at TT (`clocks` passes) | r17, `make check-clock-tree`, sign-off `clocks` |
+| Global route overflow, routing violations | none | no overflow; sign-off `routing`: 0 violations, 0 shorts, 0 of 116,358 nets open | r17 |
+| DRC | no class of error beyond a stock block's | none outside the 16 rules that stock blocks break, in the 73 windows checked; LVS passes | r17, sign-off `drc`, `lvs` |
+| Port budgets | requests 560 ps in, DFI 500 ps out, rret and wpull 560 ps out, ring 4 ns | met: worst output setup 480.8 ps at SS (dfi_a_address_p1[2]); sign-off `sdc` and `constrained` pass | r17 |
+| SLVT share | at most 35% of cells | 1.40% (1,620 of 115,772 cells) | r17, `make check-vt` |
+| Signal layers | M1 to M7 | no signal or clock wire above M7 | r17, `make check-layers`, sign-off `routing` |
+| Power, static IR drop | 3% per rail, 1.2 mW per SRAM | 45.0 mW on the workload; static drop 0.75% on VDD (5.22 mV) and 0.66% on VSS (4.63 mV), worst at sub-channel B's bank RAM 2 (SRAM power an estimate) | r17, sign-off `power`, `ir` |
+| Line and branch coverage | 90% each | 99.65% and 98.91% | r17, sign-off `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 (survivors in the r14 record) | r17, sign-off `mutants` |
+| Second revision (ECO) | B's DFI bus on the east edge's lower third in lane order; DFI out and request in at 625 ps; clock tree frozen; at most 3% of instances changed; equivalent to the base | SIGNOFF PASS; 88 pins on M4 along the east edge, lane order south to north; 42 of 119,500 instances changed (0.04%: 7 resized, 35 moved); all 2,301 clock buffers and gates unchanged, insertion and skew 300.9 and 64.5 ps (SS), 222.2 and 48.7 (TT), 178.3 and 41.3 (FF); setup +5.2 ps (SS), +327.0 (TT), +400.5 (FF), hold 17.3, 10.9 and 4.5 ps, shift mode +1,068.6 ps; moved ports at SS: DFI B setup 407.5 ps, hold 55.2 ps, requests 242.8 ps and 8.6 ps; `equiv` and `frozen` pass | r17, `make check-eco-changes`, `make check-eco-clock-tree` |
 
 ## Building
 
@@ -90,7 +86,7 @@ The test command, which CI runs through `.ci/run`, is `bash .ci/run`: it runs
 `signoff run signoff/serpa_sch.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with scan stitching (`make place`), the floorplan
 check (`make check-floorplan`) and `signoff run --early` on the placed database
-(`make signoff-early`). Open items stand in signoff/pending, each with its
+(`make signoff-early`). On this machine it took 14.9 minutes (run r16). Open items stand in signoff/pending, each with its
 figure; rows without a colon are the project's own checks.
 
 ## Documents
