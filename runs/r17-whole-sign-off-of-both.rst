@@ -171,6 +171,14 @@ Other figures of both runs, equal in both unless given twice:
   the eight ``scan_out`` outputs out, as sign-off's notes say. Its ``frozen``
   check kept the clock tree against the base's routed database.
 
+Landing checks
+--------------
+
+``bash .ci/run`` on a fresh clone of commit 28d71eb, with an empty home
+folder and nothing else running, took 773 s (12.9 min) and passed all four
+groups (place, floorplan, early, function). The function group's mutants
+check (664 s) ends last, with the same four survivors.
+
 Not run
 -------
 
