@@ -307,10 +307,13 @@ Hand-off views
 The views below are what the chip team receives for each revision. ``make
 handoff`` writes the base revision's into build/serpa_sch/handoff/, and ``make
 eco-handoff`` the second revision's into build/eco/handoff/, from the final
-database of each. They are built, never committed. Run r17 last built both
-sets, each from the final database that its sign-off run passed. The GDS
-and netlist of each set are byte copies of the files that sign-off judged.
-No check has read the Liberty and LEF views.
+database of each. They are built, never committed. Run r18, the release run,
+last built both sets, each from the final database that its sign-off run
+passed. They equal the views of run r17 byte for byte, apart from the dates
+in the GDS and SPEF headers. The GDS and netlist of each set are byte copies
+of the files that sign-off judged. The LEF and Liberty views were read back
+once, on r17's views, as the last section below describes. No check in the
+build reads them.
 
 .. list-table::
    :header-rows: 1
@@ -349,12 +352,71 @@ No check has read the Liberty and LEF views.
        two stages, run on the second revision's build with its constraints
 
 The block is one hardened level, laid out flat, so its timing views cover
-every path inside it and the top level needs no timing of its own below the
-block's pins. Each Liberty view is written in a session that loads only its
-own corner, and from constraints without driving cells. With several corners
-loaded, the fast view would carry the slow clock-to-output and hide hold misses
-at the top level, and a driving cell would add its delay into every arc. The
-top level adds its own drivers. The SRAM macros have typical views only, which
-the block's constraints derate by 10% at every corner, so every arc through an
-SRAM in the three views is an estimate. The views leave out the shift mode,
-whose constraints are handed over as SDC.
+every path inside it. Each Liberty view is written in a session that loads
+only its own corner, and from constraints without driving cells. With several
+corners loaded, the fast view would carry the slow clock-to-output and hide
+hold misses at the top level, and a driving cell would add its delay into
+every arc. The top level adds its own drivers. The SRAM macros have typical
+views only, so every arc through an SRAM in the three views is an estimate.
+The views leave out the shift mode, whose constraints are handed over as SDC.
+
+Reading the views back
+----------------------
+
+The LEF abstract was read with the PDK's technology LEF. Its outline
+(251.856 by 139.86 um) and its 399 signal pin shapes, by name, layer and
+place, equal the final database of each revision.
+
+The Liberty views were checked against flat timing of the same database. A
+top-level netlist that holds one ``serpa_sch`` instance was timed in OpenSTA
+against each view, and the final database with its SPEF was timed flat in
+OpenROAD with the block's 5% OCV. Both used the same port constraints: the
+specification's budgets on an ideal clock edge at the ``clk`` and
+``ring_clk`` pins, propagated clocks, 10 fF loads and no driving cells. Every
+port of the netlist linked to the view. The table gives how far the views'
+worst slack lies from the flat figure, for the base revision (the second
+revision's views differ from it by at most 3 ps).
+
+.. list-table:: Liberty view minus flat timing, worst slack of each group (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS
+     - TT
+     - FF
+   * - DFI, ``req_X_ready``, read return and write pull
+     - setup
+     - -27 to -32
+     - -16 to -19
+     - -10 to -12
+   * - DFI, ``req_X_ready``, read return and write pull
+     - hold
+     - +73 to +74
+     - +52 to +53
+     - +40
+   * - ``ring_out_*``
+     - setup, hold
+     - -39, +59
+     - -25, +43
+     - -17, +33
+   * - Requests
+     - setup, hold
+     - +20, +18
+     - +15, +13
+     - +12, +11
+   * - ``ring_in_*``
+     - setup, hold
+     - +9, +8
+     - +7, +7
+     - +6, +6
+
+A positive figure means that the view is optimistic. Each view holds one
+table for each arc, which serves both the early and the late analysis, and
+it carries no OCV. Removing the derates from the session that writes the SS
+view, or making both sides early, gave the same file. The clock-to-output
+arcs lie above even the flat late arrival, so the views are pessimistic for
+output setup and optimistic for output hold, by up to 74 ps at SS. The views therefore serve placement and budgeting
+at the top level, but hold across the block's pins must be signed off flat,
+with the handed-over netlist and SPEF, or with at least the margins above
+added to the views' hold figures.

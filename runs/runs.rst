@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack is setup at SS in func mode
 with 5% derate and 38 ps uncertainty, unless noted. runs/signoff.csv holds the
 main figures of the last recorded whole sign-off of both revisions (run r17), as ``signoff run
---record`` wrote them. The whole sign-off on r09 ran without ``--record``, and
+--record`` wrote them, and the release run r18 was compared with them. The whole sign-off on r09 ran without ``--record``, and
 its figures are in r09's record. Hold, overflow and DRC are blank until the
 stages that measure them exist.
 
@@ -158,6 +158,15 @@ stages that measure them exist.
      - 16,789 (cells, base)
    * - r17
      - both revisions rebuilt from an empty build folder; whole sign-off of both with ``--record``: SIGNOFF PASS on each, and every own check passed
+     - +5.2 (sign-off, both revisions)
+     - 0.0
+     - 17.3 (SS), 11.0 (TT), 4.9 (FF) base; 17.3, 10.9, 4.5 second revision (sign-off, both modes)
+     - 0
+     - 0 (sign-off `routing` and `drc`)
+     - 115,772 (placed)
+     - 16,789 (cells)
+   * - r18
+     - release 1.0: ``make signoff`` on commit 3e843d6 from an empty build folder, ``--release`` on both revisions against runs/signoff.csv: SIGNOFF PASS on each, every own check passed, every figure equal to r17's
      - +5.2 (sign-off, both revisions)
      - 0.0
      - 17.3 (SS), 11.0 (TT), 4.9 (FF) base; 17.3, 10.9, 4.5 second revision (sign-off, both modes)

@@ -14,17 +14,27 @@ own Yosys and OpenROAD Tcl flow driven by make.
 
 ![Second revision, with sub-channel B's DFI bus on the east edge, run r15](runs/r15-eco-final.png)
 
-**Status: both revisions signed off; release 1.0 not made.** Run r17
-(runs/r17-whole-sign-off-of-both.rst, commit ce160dd) rebuilt the base
-revision and the second revision from an empty build folder with one `make
-signoff SIGNOFF_FLAGS=--record THREADS=14`, and gave SIGNOFF PASS on
-`serpa_sch` (28 checks passed) and on `serpa_sch-eco` (29 passed), and every
-own check passed: clock tree, scan shift, SLVT share and layers on both,
+**Status: release 1.0, commit 3e843d6; both revisions signed off.** Run r18
+(runs/r18-release-1.0.rst) ran `make signoff THREADS=14` on that commit from
+an empty build folder, which applies `signoff run --release` to both
+configurations and compares them with runs/signoff.csv. It gave SIGNOFF PASS
+on `serpa_sch` (29 checks passed) and on `serpa_sch-eco` (30 passed), and
+every own check passed: clock tree, scan shift, SLVT share and layers on both,
 floorplan and four-state on the base, and the second revision's
-changed-instance count and clock-tree comparison against the base. signoff/pending is empty. That run
-wrote runs/signoff.csv. The release run (`make signoff`, which applies
-`--release` to both configurations and compares with that record) has not
-run yet, so release 1.0 is not made.
+changed-instance count and clock-tree comparison against the base.
+signoff/pending is empty. The figures below are r18's, which equal r17's
+exactly, and both hand-off sets were built by r18.
+
+Open, and not blocking the release:
+
+- The hand-off Liberty views hold one table an arc with no OCV, so they are
+  optimistic for hold across the block's pins (outputs by up to 74 ps at SS,
+  40 ps at FF). Hold at the top level must be signed off flat with the
+  netlist and SPEF (doc/integration.rst, Reading the views back).
+- Mutants 6, 10, 22 and 94 survive without a new test (r14 record).
+- The second revision's `equiv` runs with `scan_en` at 0 and leaves the
+  `scan_out` outputs out; scan is covered by `make check-scan` on both.
+- SRAM timing and power rest on typical-only views and are estimates.
 
 The RTL was frozen at commit ebfb79c ("Core ready to the ring held low 32
 cycles after a core reset"); a later RTL change names the review row or
@@ -34,23 +44,23 @@ failing test that calls for it.
 |---|---|---|---|
 | Column command rate on row hits | every 2 cycles (`column_interval` at most 2.0) | 2.000 | bench `test=workload` |
 | Row hit into an idle sub-channel | at most 10 cycles | 6 | bench `test=workload` |
-| Core clock at SS, 0.63 V, 100 C | 1,250 ps; placed WNS within 62 ps | sign-off `slack`, func mode: +5.2 ps at SS (u_subch_a.issue_fields[26] to issue_precharge), +323.1 ps at TT, +466.4 ps at FF; shift mode +1,068.9 ps at SS; equal to the flow's last report | r17 |
-| Hold at SS and FF | 8 ps uncertainty, no negative slack | sign-off `slack`, func and shift modes: 17.3 ps (SS), 11.0 ps (TT), 4.9 ps (FF) | r17 |
-| Size | at most 110,000 synthesized cells without buffers and ties (the specification's planned size at 24 entries, corrected from the first syntheses), ceiling ratio 1.5 | 1.0239e+05 synthesized without buffers and ties (111,599 in all), 115,772 placed after routing (taps and fill aside) | r17, sign-off `size` |
+| Core clock at SS, 0.63 V, 100 C | 1,250 ps; placed WNS within 62 ps | sign-off `slack`, func mode: +5.2 ps at SS (u_subch_a.issue_fields[26] to issue_precharge), +323.1 ps at TT, +466.4 ps at FF; shift mode +1,068.9 ps at SS; equal to the flow's last report | r18 |
+| Hold at SS and FF | 8 ps uncertainty, no negative slack | sign-off `slack`, func and shift modes: 17.3 ps (SS), 11.0 ps (TT), 4.9 ps (FF) | r18 |
+| Size | at most 110,000 synthesized cells without buffers and ties (the specification's planned size at 24 entries, corrected from the first syntheses), ceiling ratio 1.5 | 1.0239e+05 synthesized without buffers and ties (111,599 in all), 115,772 placed after routing (taps and fill aside) | r18, sign-off `size` |
 | Queue depth | 24 to 48, nearest the planned size | 24 (the smallest allowed) | r01, r02 |
 | Utilization at the start of placement | 52% | 51.9% (51.8% after detailed placement) | r10 to r12 |
-| Outline | 1.8:1 rectangle; die at most 35,600 um2 (goal at RTL freeze) | 251.86 x 139.86 um die (35,225 um2), 244.08 x 135.54 um core (1.801:1) | r17, sign-off `goals`; `make check-floorplan` |
+| Outline | 1.8:1 rectangle; die at most 35,600 um2 (goal at RTL freeze) | 251.86 x 139.86 um die (35,225 um2), 244.08 x 135.54 um core (1.801:1) | r18, sign-off `goals`; `make check-floorplan` |
 | Setup and hold uncertainty | 38 ps and 8 ps, hold also at FF | in both SDC files | |
-| Insertion delay and skew | at most 350 ps and 80 ps at every corner | final database, extracted (the project's clock check): 300.8 ps and 63.1 ps at SS, 222.2 and 47.7 ps at TT, 179.8 and 42.2 ps at FF; sign-off: port-register skew 17.0 ps at SS, clock-pin slew at most 39.7 ps at TT (`clocks` passes) | r17, `make check-clock-tree`, sign-off `clocks` |
-| Global route overflow, routing violations | none | no overflow; sign-off `routing`: 0 violations, 0 shorts, 0 of 116,358 nets open | r17 |
-| DRC | no class of error beyond a stock block's | none outside the 16 rules that stock blocks break, in the 73 windows checked; LVS passes | r17, sign-off `drc`, `lvs` |
-| Port budgets | requests 560 ps in, DFI 500 ps out, rret and wpull 560 ps out, ring 4 ns | met: worst output setup 480.8 ps at SS (dfi_a_address_p1[2]); sign-off `sdc` and `constrained` pass | r17 |
-| SLVT share | at most 35% of cells | 1.40% (1,620 of 115,772 cells) | r17, `make check-vt` |
-| Signal layers | M1 to M7 | no signal or clock wire above M7 | r17, `make check-layers`, sign-off `routing` |
-| Power, static IR drop | 3% per rail, 1.2 mW per SRAM | 45.0 mW on the workload; static drop 0.75% on VDD (5.22 mV) and 0.66% on VSS (4.63 mV), worst at sub-channel B's bank RAM 2 (SRAM power an estimate) | r17, sign-off `power`, `ir` |
-| Line and branch coverage | 90% each | 99.65% and 98.91% | r17, sign-off `coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 (survivors in the r14 record) | r17, sign-off `mutants` |
-| Second revision (ECO) | B's DFI bus on the east edge's lower third in lane order; DFI out and request in at 625 ps; clock tree frozen; at most 3% of instances changed; equivalent to the base | SIGNOFF PASS; 88 pins on M4 along the east edge, lane order south to north; 42 of 119,500 instances changed (0.04%: 7 resized, 35 moved); all 2,301 clock buffers and gates unchanged, insertion and skew 300.9 and 64.5 ps (SS), 222.2 and 48.7 (TT), 178.3 and 41.3 (FF); setup +5.2 ps (SS), +327.0 (TT), +400.5 (FF), hold 17.3, 10.9 and 4.5 ps, shift mode +1,068.6 ps; moved ports at SS: DFI B setup 407.5 ps, hold 55.2 ps, requests 242.8 ps and 8.6 ps; `equiv` and `frozen` pass | r17, `make check-eco-changes`, `make check-eco-clock-tree` |
+| Insertion delay and skew | at most 350 ps and 80 ps at every corner | final database, extracted (the project's clock check): 300.8 ps and 63.1 ps at SS, 222.2 and 47.7 ps at TT, 179.8 and 42.2 ps at FF; sign-off: port-register skew 17.0 ps at SS, clock-pin slew at most 39.7 ps at TT (`clocks` passes) | r18, `make check-clock-tree`, sign-off `clocks` |
+| Global route overflow, routing violations | none | no overflow; sign-off `routing`: 0 violations, 0 shorts, 0 of 116,358 nets open | r18 |
+| DRC | no class of error beyond a stock block's | none outside the 16 rules that stock blocks break, in the 73 windows checked; LVS passes | r18, sign-off `drc`, `lvs` |
+| Port budgets | requests 560 ps in, DFI 500 ps out, rret and wpull 560 ps out, ring 4 ns | met: worst output setup 480.8 ps at SS (dfi_a_address_p1[2]); sign-off `sdc` and `constrained` pass | r18 |
+| SLVT share | at most 35% of cells | 1.40% (1,620 of 115,772 cells) | r18, `make check-vt` |
+| Signal layers | M1 to M7 | no signal or clock wire above M7 | r18, `make check-layers`, sign-off `routing` |
+| Power, static IR drop | 3% per rail, 1.2 mW per SRAM | 45.0 mW on the workload; static drop 0.75% on VDD (5.22 mV) and 0.66% on VSS (4.63 mV), worst at sub-channel B's bank RAM 2 (SRAM power an estimate) | r18, sign-off `power`, `ir` |
+| Line and branch coverage | 90% each | 99.65% and 98.91% | r18, sign-off `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20 (survivors in the r14 record) | r18, sign-off `mutants` |
+| Second revision (ECO) | B's DFI bus on the east edge's lower third in lane order; DFI out and request in at 625 ps; clock tree frozen; at most 3% of instances changed; equivalent to the base | SIGNOFF PASS; 88 pins on M4 along the east edge, lane order south to north; 42 of 119,500 instances changed (0.04%: 7 resized, 35 moved); all 2,301 clock buffers and gates unchanged, insertion and skew 300.9 and 64.5 ps (SS), 222.2 and 48.7 (TT), 178.3 and 41.3 (FF); setup +5.2 ps (SS), +327.0 (TT), +400.5 (FF), hold 17.3, 10.9 and 4.5 ps, shift mode +1,068.6 ps; moved ports at SS: DFI B setup 407.5 ps, hold 55.2 ps, requests 242.8 ps and 8.6 ps; `equiv` and `frozen` pass | r18, `make check-eco-changes`, `make check-eco-clock-tree` |
 
 ## Building
 
