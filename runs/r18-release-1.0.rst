@@ -177,6 +177,13 @@ pins flat, with the netlist and SPEF, or with these margins added. The views
 were not changed: write_timing_model offers no separate early table, and a
 change to the hand-off stage would need a new release run.
 
+Landing checks
+--------------
+
+``bash .ci/run`` on a fresh clone of commit be49a43 (this record), with an
+empty home folder and nothing else running, took 1,112 s (18.5 min) and
+passed all four groups, with the same four mutant survivors.
+
 Not run
 -------
 
