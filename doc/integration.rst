@@ -39,7 +39,7 @@ west and east pins on M4. The LEF gives every pin's position.
        ``rret_X_valid``, ``rret_X_tag[15:0]``, ``wpull_X_valid``,
        ``wpull_X_tag[15:0]``
      - 2 x 92
-     - request, read return, write pull, from the centre outward
+     - read return, write pull, request, from the centre outward
    * - South
      - ``dfi_X_address_p0[13:0]`` to ``dfi_X_address_p3[13:0]``,
        ``dfi_X_cs_p0[7:0]`` to ``dfi_X_cs_p3[7:0]``
@@ -206,7 +206,8 @@ changes.
      - Minimum low time
    * - ``rst_n``
      - ``clk``
-     - from edge 3 after the pin falls
+     - ``req_X_ready`` from edge 3, the other outputs from edge 4 after the
+       pin falls
      - when ``req_X_ready`` rises, after CONFIG_VALID is set over the ring and
        at least 582 cycles after the pin rises (see SERPA-SCH interface, Resets)
      - 4 cycles, clock running

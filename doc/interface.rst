@@ -177,8 +177,11 @@ Each sub-channel holds up to 24 reads and 24 writes (``QUEUE_DEPTH``) that have 
 and whose column command has not been issued yet. ``req_X_ready`` is
 registered and is high only when the request offered next can be taken
 whatever its direction, so a request offered while ready is high is always
-accepted. Ready also drops while the bank table has buffered updates to write
-back (see "Bank table"), so a host must never assume a fixed number of free
+accepted. Ready is also low while either queue has fewer than three free
+entries, since two requests can be on their way into the queues. A queue
+that is filled slowly therefore holds at most QUEUE_DEPTH - 2 requests. Ready
+also drops while the bank table has buffered updates to write back (see
+"Bank table"), so a host must never assume a fixed number of free
 entries. A request offered while ready is low is not taken and has no effect.
 
 A request is finished when its column command is issued. A read with
@@ -305,7 +308,7 @@ Spacings, each a minimum of t2 - t1 for a command at t1 followed by one at t2:
      - same rank, other bank group
      - T_RRD_S
    * - ACT
-     - fifth ACT after it
+     - fourth ACT after it
      - same rank
      - T_FAW
    * - RD or WR
@@ -332,9 +335,9 @@ Spacings, each a minimum of t2 - t1 for a command at t1 followed by one at t2:
      - WR
      - same rank
      - T_RTW
-   * - PREab or PREsb
+   * - PRE
      - REFab, REFsb, RFMab
-     - same rank
+     - same rank, and for REFsb bank BA of any bank group
      - T_RP
    * - REFab
      - any command
@@ -349,7 +352,8 @@ Spacings, each a minimum of t2 - t1 for a command at t1 followed by one at t2:
      - same rank
      - T_RFCSB
 
-RD, WR, PRE and the other rows include their auto-precharge forms. The T_RTP
+RD, WR, PRE and the other rows include their auto-precharge forms. A PREab or
+PREsb counts as a PRE of every bank that it names, closed or not. The T_RTP
 and T_WRP rows also bind a PREab or PREsb that closes the bank. Where two rows
 match a pair of commands, both minimums hold. T_CCD_L_WR is the DRAM's tCCD_L_WR,
 the spacing of a write that needs an internal read-modify-write. The block
@@ -452,7 +456,8 @@ Bounds that the policy guarantees:
 * Idle row hit: a request that hits an open row, accepted when its
   sub-channel has no pending request and no command within the last 64
   cycles, is issued as a column command at most 10 cycles after its
-  acceptance edge (7 by design).
+  acceptance edge (6 by design), unless its rank is refreshed, given an RFMab
+  or held for training meanwhile.
 * Turnaround: a column command is issued at most B cycles after it became
   the oldest pending column command whose bank is open at its row, unless
   its rank is refreshed, given an RFMab or held for training meanwhile. B is
@@ -462,6 +467,8 @@ Bounds that the policy guarantees:
   HL1 + 2 + G - HL2 over every two rank and direction pairs of the
   sub-channel (see "Data buses"), and the MDQ-bus spacing ML1 + 2 + G - ML2
   over the two direction changes of every rank. B is 64 at the reset values.
+  The bound does not apply while the bank wait hold of an older request holds
+  the command's bank.
 * Bank wait: a request becomes the oldest pending request of its sub-channel
   at its acceptance edge, or in the cycle of the column command of the last
   older request, whichever is later. From BANK_WAIT_LIMIT + 12 cycles after
@@ -471,6 +478,9 @@ Bounds that the policy guarantees:
   request, with B the turnaround bound above (336 cycles at the reset
   values), unless its rank is refreshed, given an RFMab or held for training
   meanwhile.
+
+For these exceptions, a refresh or RFMab counts when it issues, or its T_RFC,
+T_RFCSB or T_RFM runs, at any time from the start of the wait to the command.
 
 The turnaround hold starts TURNAROUND_LIMIT cycles after the command became
 the oldest, or later by a few cycles of pipeline, and from then on no column
@@ -511,7 +521,8 @@ its rank by RAA_REF_DEC. A count never goes below 0. With RFM_ENABLE set:
   (this happens after a core reset, when the counts start at RAA_MMT),
 * no ACT is issued to a bank whose count is RAA_MMT or more.
 
-With RFM_ENABLE clear the counts are kept but neither rule applies.
+With RFM_ENABLE clear the counts are kept and none of these rules applies,
+but RFMabs already owed still go out.
 
 With REFRESH_ENABLE set and REFRESH_SAME_BANK clear, every rank gets a REFab,
 preceded by a PREab, at intervals of at most T_REFI + 128 cycles. With
@@ -519,6 +530,9 @@ REFRESH_SAME_BANK set, every rank gets REFsb for bank 0, 1, 2 and 3 of every
 bank group in turn, each preceded by a PREsb of the same bank, at intervals
 of at most T_REFI / 4 + 128 cycles. While a rank is held for training its
 refresh and RFM wait, and both bounds start again when the hold ends.
+After REFRESH_ENABLE is set or REFRESH_SAME_BANK changes, the first refresh of
+each rank comes within twice the interval bound of that write. Clearing
+REFRESH_ENABLE holds a due refresh until the bit is set again.
 
 After a core reset, the first interval of a rank starts at the end of
 initialization, which is the cycle of the last PREab of the sequence in
@@ -537,8 +551,8 @@ T_RFM after the rank's last RFMab, well within the interval of 520 cycles
 from there, but not from the end of initialization.
 
 The block can have up to four buffered bank-table updates per bank RAM. While
-updates wait to be written back, ``req_X_ready`` can drop for a cycle at a
-time and ACTs can be held for a few cycles. No update is ever lost, whatever
+updates wait to be written back, ``req_X_ready`` can drop for a few cycles at
+a time and ACTs can be held for a few cycles. No update is ever lost, whatever
 the mix of ACTs, PREs, precharge-alls and refreshes, so the bank state rules
 above hold in every case.
 
@@ -547,15 +561,17 @@ Training
 
 Writing TRAIN_CTRL with START set starts a training sequence on rank RANK of
 sub-channel SUBCH, unless one is running (then the write changes nothing).
-STATUS.TRAIN_BUSY is set from that write until the sequence ends. The
-sequence on the DFI bus of that sub-channel is:
+STATUS.TRAIN_BUSY is set from that write until the sequence ends. A START
+written before the sub-channel is initialized sets TRAIN_BUSY at once and
+starts the sequence when INIT_DONE_X sets. The sequence on the DFI bus of that
+sub-channel is:
 
 1. PREab to the rank, when the DRAM timing rules allow it.
 2. MRW with MRA = TRAIN_BCW, OP = TRAIN_MODE and the control-word bit set, at
    least T_RP after the PREab.
-3. MRW with MRA = TRAIN_BCW and OP = 0, exactly 16 x TRAIN_CYCLES cycles after
-   the first MRW or later (the hold time, during which the host trains the
-   data buffers).
+3. MRW with MRA = TRAIN_BCW, OP = 0 and the control-word bit set, at least
+   16 x TRAIN_CYCLES cycles after the first MRW (the hold time, during which
+   the host trains the data buffers).
 4. The hold ends 4 cycles after the second MRW. STATUS.TRAIN_BUSY clears and
    STATUS.TRAIN_DONE sets. TRAIN_DONE clears when the next sequence starts.
 
@@ -618,10 +634,13 @@ Registers are eight bits wide and live in the ``clk`` domain. Bits beyond a
 field's width read as 0 and are ignored on writes. A value wider than eight
 bits is split over a low and a high register, and each write takes effect on
 its own. Writes to read-only registers are ignored and answered with status
-0x00. Timing registers may be changed only while both sub-channels are idle
-(no pending request and no command in the last 64 cycles) or before the
-first request; otherwise the outcome is undefined. The reset values are
-those of DDR5-6400 with 16 Gb dies.
+0x00. Timing registers are every register from T_RCD to PULL_LEAD,
+T_CCD_L_WR, BANK_WAIT_LIMIT and the rank tables. They may be changed only
+while both sub-channels are idle (no pending request and no command in the
+last 64 cycles, refresh commands included) or before the first request;
+otherwise the outcome is undefined. A REFab, REFsb or RFMab keeps the T_RFC,
+T_RFCSB or T_RFM that held when it issued. The reset values are those of
+DDR5-6400 with 16 Gb dies.
 
 .. list-table::
    :header-rows: 1
@@ -854,12 +873,12 @@ Each rank's eight addresses hold:
 
 Addresses not listed answer with status 0x02.
 
-The block works correctly when every timing register (T_RCD to T_RFCSB, and
-T_CCD_L_WR) is 2 or more, T_RAS >= T_RCD, T_RAS + T_RP, T_RTP + T_RP and
-T_WRP + T_RP are each 56 or less, T_CCD_L_WR is T_WTR_L or less, every
-latency is 4 or more, PULL_LEAD is less than HOST_WL of every rank, HOST_WL
-minus PULL_LEAD is 16 or less for every rank, RAA_IMT is 1 or more, and
-T_REFI is more than T_RFC + 256. With REFRESH_SAME_BANK set, T_RFCSB is at
+The block works correctly when T_RCD to T_RFCSB and T_CCD_L_WR are each 2 or
+more, T_RAS >= T_RCD, T_RAS + T_RP, T_RTP + T_RP and T_WRP + T_RP are each 56
+or less, T_CCD_L_WR is T_WTR_L or less, every latency is 4 or more, PULL_LEAD
+is less than HOST_WL of every rank, HOST_WL minus PULL_LEAD is 16 or less for
+every rank, RAA_IMT is 1 or more and RAA_MMT is RAA_IMT or more, and T_REFI is
+more than T_RFC + 256. With REFRESH_SAME_BANK set, T_RFCSB is at
 most T_REFI / 4 + 40. With RFM_ENABLE set, take P as T_REFI, or T_REFI / 4
 with REFRESH_SAME_BANK set, and R as T_RFC, or T_RFCSB with
 REFRESH_SAME_BANK set, the quotients rounded down. T_RFM is then at most

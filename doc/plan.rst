@@ -25,9 +25,10 @@ Units
 =====
 
 The two sub-channels are instances ``u_subch_a`` and ``u_subch_b`` of one
-module, ``serpa_subch``. Synthesis keeps both instance names, so that placement
-regions and reports can find each sub-channel's cells. The training control
-unit, the ring node and the register file serve both sub-channels.
+module, ``serpa_subch``. Synthesis keeps both instance names, so that the
+placement reports and the floorplan check can find each sub-channel's cells. The
+training control unit, the ring node and the register file serve both
+sub-channels.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +120,8 @@ Cycles are counted from the request's acceptance at the port.
 As an example, take a read to an open row that arrives at an idle sub-channel.
 It is accepted in C0, reads its bank's state in C1, is classified HIT in C2 and
 wins the pick in C3, since nothing else is queued. Its payload is read in C4, the
-command is encoded in C5, and it reaches the pins in C6, seven cycles after
-acceptance and inside the ten that the requirements allow. A row hit writes
+command is encoded in C5, and it reaches the pins in C6, six cycles after its
+acceptance edge and inside the ten that the requirements allow. A row hit writes
 nothing back to the bank table, so a stream of hits is limited only by the column
 spacing, and the pick grants a column command every second cycle.
 
@@ -576,40 +577,46 @@ tracker is nearest the read-return pins and the bank RAMs nearest the pick.
 
 The spine is centred in the core height, which leaves about 31 um above and
 below it. The channel to the north holds the clock root, fed from the ``clk``
-pin at the north centre, and lets the north pins' nets cross. The channel to the
-south holds the training control unit. Each macro is lifted by less than a track
-so that its pins meet the M4 tracks, which adds a little to the column height.
-The gap between two macros keeps the wire on a macro's lowest pin clear of
-the macro below, where the router left M4 spacing violations in run r08.
+pin at the north centre, and lets the north pins' nets cross. Each macro is
+lifted by less than a track so that its pins meet the M4 tracks, which adds a
+little to the column height. The gap between two macros keeps the wire on a
+macro's lowest pin clear of the macro below, where the router left M4 spacing
+violations in run r08.
 
 Regions and keep-outs
 ---------------------
 
-* Each sub-channel's cells are held to its own half by a placement region.
-* ``serpa_train`` sits south of the spine, between the two formatters.
-* ``serpa_ring``, ``serpa_regs`` and the ring-domain synchronizers sit at the
-  west edge, next to the ring pins.
-* B's DFI output flops and their buffers are placed in the south-east quadrant
-  from the start, so that they are within about 60 um of both the base pin set
-  and the second revision's pin set.
-* About 8 um along the pin side of each macro is kept free of logic for hold
-  buffers. The fakeram inputs need about 50 ps of hold at every corner, which is
-  about five buffers an input.
-* The east edge carries no pins and no macros in the base revision. Its lower
-  third (y from 0 to 37 um) is kept clear, and a 5 um strip along it is kept
-  free of cells, so that the second revision can place its port buffers there
-  without moving placed logic.
+The flow builds one region for each DFI bus and a keep-out beside each macro.
+Every other cell, the shared units included, goes where the global placer puts
+it.
+
+* After global placement, each sub-channel's DFI output flops are moved into a
+  region of their own at its corner of the south edge. The region is about
+  square, sized for 60% density and centred 14 um in from the core's west edge
+  (A) or east edge (B) and 12 um above its south edge. The flops are set in lane
+  order and legalized there by the detailed placer. B's region is also close to
+  the second revision's pins, which start from the same corner of the east edge.
+* From the tap stage on, a placement blockage 8 um wide covers the pin side of
+  each macro, cut around the taps under it, to keep logic out of the room that
+  the hold buffers of the macro inputs need. The fakeram inputs need about 50 ps
+  of hold at every corner, which is about five buffers an input. No later stage
+  removes the blockages.
+
+The east edge carries no pins and no macros in the base revision. The pin stage
+fails on a pin placed there, and the floorplan check confirms that no macro lies
+in the lower third of the east quarter, where the second revision puts B's DFI
+pins.
 
 Pins
 ----
 
-North and south pins are on M5 and west and east pins on M4. A's north and
-south pins lie in the west half of their edge and B's in the east half. On the
-north edge each half holds, from the centre outward, the request, read-return
-and write-pull pins, with ``clk`` and ``rst_n`` at the centre. On the south edge
-each DFI bus is laid out in the PHY's lane order, 88 pins per sub-channel. The
-pins by edge, the lane order and the budgets are listed in SERPA-SCH
-integration notes, sections Pins and Budgets.
+North and south pins are on M5 and west and east pins on M4. A's north and south
+pins lie in the west half of their edge and B's in the east half. On the north
+edge each half holds, from the centre outward, the read-return, write-pull and
+request pins, with ``clk`` and ``rst_n`` at the centre. On the south edge each
+DFI bus is laid out in the PHY's lane order, 88 pins per sub-channel. The pins
+by edge, the lane order and the budgets are listed in SERPA-SCH integration
+notes, sections Pins and Budgets.
 
 
 Power and layers
