@@ -244,21 +244,18 @@ module serpa_regs
 
   assign known = address <= 8'h21 || ((address[7:6] == 2'b01 || address[7:6] == 2'b10) && address[2:0] != 3'd7);
 
+  // The response fields have no reset and change only with an access. The ring can still see the
+  // acknowledge for two ring_clk cycles after a core reset drops it, and takes the fields then.
   serpa_clock_gate u_response_gate (
     .clk(clk),
-    .enable(access_valid || !rst_n),
+    .enable(access_valid),
     .scan_en(scan_en),
     .gated_clk(response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      access_read_data <= 8'd0;
-      access_no_register <= 1'b0;
-    end else begin
-      access_read_data <= page[address];
-      access_no_register <= !known;
-    end
+    access_read_data <= page[address];
+    access_no_register <= !known;
   end
 
   // training start

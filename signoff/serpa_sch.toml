@@ -78,12 +78,12 @@ from = ["u_ring.access_address", "u_ring.access_write", "u_ring.access_write_dat
 to = ["u_regs.address", "u_regs.write", "u_regs.write_data"]
 reason = "held from before the request rises until the acknowledge returns; the core takes them on the synchronized request"
 
-# response fields, held while the acknowledge is up
+# response fields, held from one access to the next
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_read_data", "u_regs.access_no_register"]
 to = ["u_ring.response_data", "u_ring.response_status"]
-reason = "held while the acknowledge is high; the ring takes them on the synchronized acknowledge"
+reason = "not reset and loaded only by an access, so they hold through a core reset until the next access, which the ring asks for only after it has seen the acknowledge low; the ring takes them on the synchronized acknowledge"
 
 [power]
 workload = "test=workload,seed=1"
