@@ -125,7 +125,7 @@ The model checks that:
 
 It leaves out further ranks, banks and bank RAMs, RFM and same-bank refresh, the
 RAA thresholds, reads and writes as separate directions (tWR, tWTR, turnaround),
-the 56-deep window (one last command per bank instead), training, the payload
+the 59-deep window (one last command per bank instead), training, the payload
 and tracker RAMs, same-address order (the other model) and a third entry. With
 three entries the checker had explored 22 million states, with two million still
 queued and no error so far, when we stopped it at 330 s, past the five-minute

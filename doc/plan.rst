@@ -103,7 +103,7 @@ Cycles are counted from the request's acceptance at the port.
      - The row compare gives HIT, CLOSED or CONFLICT. The result is corrected
        by the update buffer and by every ACT, PRE, precharge-all,
        auto-precharge column command and refresh granted in C0 to C2. The entry
-       is written with its bank countdown, taken from a window of the last 56
+       is written with its bank countdown, taken from a window of the last 59
        commands.
    * - C3
      - The pick grants the oldest legal entry.
@@ -154,10 +154,14 @@ entry being written in that same cycle. Without it, a second read to a row that
 was activated one cycle earlier is written with a countdown of zero and issues
 its CAS two cycles after the ACT, well inside tRCD (13 cycles).
 
-Each entry's bank countdown comes from a window of the last 56 commands. The
+Each entry's bank countdown comes from a window of the last 59 commands. The
 longest bank spacing at the slowest DDR5-6400 bin is a write with
 auto-precharge followed by the next ACT to the same bank, 214 nCK or 53.5 core
-cycles, and 56 entries cover it. Refresh times are far longer (tRFC1 is 236
+cycles, and the supported settings keep every bank spacing within 56 cycles.
+The group spacings after a write are longer, because T_WTR_L and T_CCD_L_WR
+may be set to 63. A command limits a new request only while its age at the
+lookup is at most its spacing less 4 (the pipeline covers the rest), so the
+window needs 59 entries. Refresh times are far longer (tRFC1 is 236
 cycles for a 16 Gb die), so they are not kept in the window. ``serpa_refresh``
 keeps busy timers for them, which the pick reads as registered bits per rank,
 and per rank and bank index for same-bank refresh.

@@ -66,7 +66,8 @@ module serpa_intake
   localparam int AGE_TREE = 64;
   localparam logic [5:0] NO_MATCH = 6'd63;
 
-  // The group spacings are 4-bit registers, so a command older than this can't bind.
+  // T_RRD_L and T_CCD_L are 4-bit registers, so an ACT or column command older than this can't bind
+  // them. Writes are looked up over the whole window for T_WTR_L and T_CCD_L_WR.
   localparam int GROUP_SPAN = 16;
 
   // window command kinds

@@ -10,7 +10,10 @@ package serpa_pkg;
   parameter int GROUPS = 8;
   parameter int BANKS = 4;
   parameter int PAIRS = 2 * RANKS;
-  parameter int WINDOW = 56;
+
+  // A command binds a new request only while its age in C1 is at most its spacing less 4, so a
+  // window of 59 commands covers T_WTR_L and T_CCD_L_WR at 63.
+  parameter int WINDOW = 59;
 
   // request word
   parameter int REQ_BITS = 56;
