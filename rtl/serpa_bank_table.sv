@@ -4,7 +4,9 @@
 // read and a write in cycles without a lookup of that RAM, and the C2 lookup takes the row from the
 // buffer when it holds the word. A REF or RFM marks its banks for a sweep that brings their eight
 // words through the same buffer, and raa_pending and decrement_pending hold the rank's next refresh
-// and its ACTs until the sweep has taken them, so a decrement never meets a buffered word.
+// and its ACTs until the sweep has taken them, so a decrement never meets a buffered word. When
+// RFM_ENABLE, RAA_IMT or RAA_MMT changes, a scan reads every count back and compares it again,
+// with ACTs held from each rank until its words have been read.
 module serpa_bank_table
   import serpa_pkg::*;
 (
@@ -39,12 +41,15 @@ module serpa_bank_table
 
   localparam int WORDS = 4;
   localparam logic [2:0] STARVE_LIMIT = 3'd4;
+  localparam logic [5:0] SWEEP_LATE = 6'd32;
   localparam logic [8:0] RAA_MAX = 9'd511;
 
   // Until a word is loaded from its RAM, count holds the number of ACTs since it entered the
-  // buffer, and decrement marks a sweep word whose refresh decrement comes before them.
+  // buffer, and decrement marks a sweep word whose refresh decrement comes before them. Swept
+  // marks a word that the sweep brought in, until it leaves.
   typedef struct packed {
     logic valid;
+    logic swept;
     logic [2:0] rank;
     logic [2:0] group;
     logic row_known;
@@ -228,6 +233,25 @@ module serpa_bank_table
   logic [BANKS-1:0][2:0] room_spare;
   logic [BANKS-1:0] room_write;
   logic [BANKS-1:0][1:0] write_word;
+  logic [BANKS-1:0] sweep_waiting;
+  logic [BANKS-1:0] sweep_busy;
+  logic [BANKS-1:0][5:0] sweep_age;
+  logic [BANKS-1:0][5:0] sweep_age_next;
+
+  // threshold scan, one address of all four RAMs at a time
+  logic scan_active;
+  logic [5:0] scan_address;
+  logic [BANKS-1:0] scan_done;
+  logic [BANKS-1:0] scan_wanted;
+  logic [BANKS-1:0] scan_read;
+  logic [BANKS-1:0] scan_reading;
+  logic [2:0] scan_read_rank;
+  logic [BANKS-1:0] wrote;
+  logic [BANKS-1:0] wrote_next;
+  logic [BANKS-1:0][1:0] write_last;
+  logic [BANKS-1:0][1:0] write_last_next;
+
+  assign scan_wanted = scan_active ? ~scan_done : '0;
 
   // ACT to a buffered word, found in all four RAMs at once. The row is taken in this cycle, for
   // the lookup, and the count is raised in the next one by an incrementer that serves every word,
@@ -313,10 +337,14 @@ module serpa_bank_table
       logic [1:0] low_free;
       logic [1:0] high_free;
       logic [2:0] free_count;
+      logic [2:0] other_count;
+      logic [2:0] swept_count;
       logic lookup_here;
       logic port_free;
       logic do_load;
       logic do_write;
+      logic scan_match;
+      logic scan_go;
       logic activate_allocate;
       logic sweep_allocate;
       logic [2:0] first_pending;
@@ -334,41 +362,62 @@ module serpa_bank_table
 
       // buffer occupancy
       free_count = '0;
+      other_count = '0;
+      swept_count = '0;
       low_free = '0;
       high_free = '0;
       load_choice = '0;
-      write_choice = '0;
       for (int e = WORDS - 1; e >= 0; e--) begin
         free[e] = !words[e].valid;
         load_wanted[e] = words[e].valid && !words[e].loaded
           && !(loading[k] && loading_word[k] == 2'(e));
         write_wanted[e] = words[e].valid && words[e].loaded && !word_bump[e];
         free_count = free_count + 3'(free[e]);
+        other_count = other_count + 3'(words[e].valid && !words[e].swept);
+        swept_count = swept_count + 3'(words[e].valid && words[e].swept);
         if (free[e])
           low_free = 2'(e);
         if (load_wanted[e])
           load_choice = 2'(e);
-        if (write_wanted[e])
-          write_choice = 2'(e);
       end
       for (int e = 0; e < WORDS; e++)
         if (free[e])
           high_free = 2'(e);
 
-      // port: clear, then the lookup, then loads ahead of write-backs
+      // Write-backs are taken in turn after the last one, or new words in the low slots could keep
+      // a loaded word, and the raa_pending of its rank, waiting for ever.
+      write_choice = write_last[k];
+      for (int i = WORDS - 1; i >= 1; i--)
+        if (write_wanted[write_last[k] + 2'(i)])
+          write_choice = write_last[k] + 2'(i);
+
+      // The scan reads an address only while no buffered word holds it, so the RAM has the count.
+      scan_match = 1'b0;
+      for (int e = 0; e < WORDS; e++)
+        if (words[e].valid && {words[e].rank, words[e].group} == scan_address)
+          scan_match = 1'b1;
+
+      // Port: clear, then the lookup, then loads, then the scan and write-backs in turn. Behind
+      // write-backs alone, the scan could wait for ever on ACT traffic to ranks already read.
       lookup_here = lookup_valid && lookup_bank == 2'(k);
       port_free = !clearing && !lookup_here;
+      scan_go = scan_wanted[k] && !scan_match && load_wanted == '0 && (write_wanted == '0 || wrote[k]);
       do_load = port_free && load_wanted != '0;
-      do_write = port_free && load_wanted == '0 && write_wanted != '0;
+      do_write = port_free && load_wanted == '0 && write_wanted != '0 && !scan_go;
+      scan_read[k] = port_free && scan_go;
 
-      ram_enable[k] = clearing || lookup_here || do_load || do_write;
+      // The enable and the address behind the lookup are formed without it, to keep the lookup
+      // path short.
+      ram_enable[k] = clearing || lookup_here || load_wanted != '0 || write_wanted != '0 || scan_go;
       ram_write[k] = clearing || do_write;
       if (clearing)
         ram_address[k] = clear_address;
       else if (lookup_here)
         ram_address[k] = {lookup_rank, lookup_group};
-      else if (do_load)
+      else if (load_wanted != '0)
         ram_address[k] = {words[load_choice].rank, words[load_choice].group};
+      else if (scan_go)
+        ram_address[k] = scan_address;
       else
         ram_address[k] = {words[write_choice].rank, words[write_choice].group};
       // Bit 27, the open flag of the word, is written 0 and never read, as the flags are in flops.
@@ -379,9 +428,11 @@ module serpa_bank_table
       else
         ram_write_data[k] = {1'b0, words[write_choice].row, words[write_choice].count};
 
+      wrote_next[k] = do_write || (wrote[k] && !scan_read[k]);
+      write_last_next[k] = do_write ? write_choice : write_last[k];
       loading_next[k] = !flush && do_load;
       loading_word_next[k] = load_choice;
-      if (!words[load_choice].decrement)
+      if (load_wanted == '0 || !words[load_choice].decrement)
         loading_amount_next[k] = '0;
       else if (decrement_imt[words[load_choice].rank])
         loading_amount_next[k] = timing.raa_imt;
@@ -389,7 +440,7 @@ module serpa_bank_table
         loading_amount_next[k] = timing.raa_ref_dec;
 
       starve_next[k] = starve[k];
-      if (flush || do_load || do_write || free_count == 3'(WORDS))
+      if (flush || do_load || do_write || scan_read[k] || (free_count == 3'(WORDS) && !scan_wanted[k]))
         starve_next[k] = '0;
       else if (starve[k] != STARVE_LIMIT)
         starve_next[k] = starve[k] + 3'd1;
@@ -399,29 +450,38 @@ module serpa_bank_table
 
       // The buffered part of the sum is formed from flops while the RAM is read, so only one add
       // follows the RAM output. A word whose count is raised in its load cycle drops the load and
-      // is loaded again.
-      lowered = {2'b00, captured.count} - {3'b000, loading_amount[k]};
+      // is loaded again. A scan read takes the count as it is.
+      lowered = {2'b00, scan_reading[k] ? 9'd0 : captured.count} - {3'b000, loading_amount[k]};
       floored = read_word[8:0] < {1'b0, loading_amount[k]};
       if (floored)
         load_sum = {2'b00, captured.count};
       else
         load_sum = {2'b00, read_word[8:0]} + lowered;
       load_count[k] = load_sum > 11'(RAA_MAX) ? RAA_MAX : load_sum[8:0];
-      load_check[k] = loading[k] && (captured.activated || captured.decrement) && !word_bump[loading_word[k]];
-      load_rank[k] = captured.rank;
+      load_check[k] = (loading[k] && (captured.activated || captured.decrement) && !word_bump[loading_word[k]])
+        || scan_reading[k];
+      load_rank[k] = scan_reading[k] ? scan_read_rank : captured.rank;
 
       // new words: an ACT to a word not in the buffer, and the next word of a sweep
       activate_allocate = activate_here && word_hit == '0;
       sweep_allocate = sweeping[k] && free_count >= 3'd3;
+
+      // While a sweep runs, ACTs are held as long as one of their words is in the buffer, and from
+      // SWEEP_LATE cycles of sweeps without a break, until the last pending sweep has taken its
+      // words. A sweep gives up the port to lookups for one cycle at most before ready drops.
+      sweep_waiting[k] = (sweeping[k] && other_count != '0)
+        || ((sweeping[k] || sweep_pending[k] != '0) && sweep_age[k] >= SWEEP_LATE);
+      sweep_busy[k] = sweeping[k] || swept_count != '0;
+
       room_spare[k] = free_count - 3'(sweep_allocate);
       room_write[k] = do_write;
       write_word[k] = write_choice;
 
-      // sweeps, one rank at a time in group order
-      first_pending = '0;
-      for (int r = RANKS - 1; r >= 0; r--)
-        if (pending[r])
-          first_pending = 3'(r);
+      // sweeps, one rank at a time in group order, the pending ranks taken in turn
+      first_pending = sweep_rank[k];
+      for (int i = RANKS - 1; i >= 1; i--)
+        if (pending[sweep_rank[k] + 3'(i)])
+          first_pending = sweep_rank[k] + 3'(i);
       sweeping_next[k] = sweeping[k];
       sweep_rank_next[k] = sweep_rank[k];
       sweep_group_next[k] = sweep_group[k] + 3'(sweep_allocate);
@@ -439,8 +499,13 @@ module serpa_bank_table
       if (flush) begin
         pending = '0;
         sweeping_next[k] = 1'b0;
+        sweep_rank_next[k] = '0;
       end
       sweep_pending_next[k] = pending;
+      if (!sweeping[k] && sweep_pending[k] == '0)
+        sweep_age_next[k] = '0;
+      else
+        sweep_age_next[k] = sweep_age[k] + 6'(sweep_age[k] != '1);
 
       for (int e = 0; e < WORDS; e++) begin
         update_t word;
@@ -481,6 +546,7 @@ module serpa_bank_table
         // A sweep word leaves its row as it was until the load brings the row from the RAM.
         if (allocate_activate || allocate_sweep) begin
           word.valid = 1'b1;
+          word.swept = allocate_sweep;
           word.loaded = 1'b0;
           word.row_known = allocate_activate;
           word.activated = allocate_activate;
@@ -552,16 +618,21 @@ module serpa_bank_table
     sweeping <= sweeping_next;
     sweep_rank <= sweep_rank_next;
     sweep_group <= sweep_group_next;
+    sweep_age <= flush ? '0 : sweep_age_next;
   end
 
-  // loads in flight and starved buffers
+  // loads in flight, port turns and starved buffers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= '0;
       loading_word <= '0;
       loading_amount <= '0;
       starve <= '0;
+      wrote <= '0;
+      write_last <= '0;
     end else begin
+      wrote <= wrote_next;
+      write_last <= write_last_next;
       loading <= loading_next;
       loading_word <= loading_word_next;
       loading_amount <= loading_amount_next;
@@ -586,8 +657,70 @@ module serpa_bank_table
       decrement_imt[issue.rank] <= issue_rfm;
   end
 
-  // RAA thresholds, checked in the cycle after an ACT or a refresh decrement reaches the count. A
-  // count left at RAA_IMT by a decrement, as after a core reset, asks for one more RFM.
+  // Threshold scan. A count is otherwise compared only when it changes, so a new RAA_IMT or
+  // RAA_MMT, or RFM_ENABLE set over counts raised while it was clear, would go unchecked. The scan
+  // starts again on every change, and waits for the clear after a core reset, which writes counts
+  // that fit the registers of that moment.
+  logic table_cleared;
+  logic last_rfm_enable;
+  logic [7:0] last_raa_imt;
+  logic [7:0] last_raa_mmt;
+  logic threshold_changed;
+  logic [RANKS-1:0] scan_hold;
+  logic [RANKS-1:0] scan_held;
+  logic scan_clk;
+
+  assign threshold_changed = table_cleared && (timing.rfm_enable != last_rfm_enable
+    || timing.raa_imt != last_raa_imt || timing.raa_mmt != last_raa_mmt);
+
+  // ranks whose words have not all been read
+  always_comb begin
+    for (int r = 0; r < RANKS; r++)
+      scan_hold[r] = scan_active && scan_address[5:3] <= 3'(r);
+  end
+
+  serpa_clock_gate u_scan_gate (
+    .clk(clk),
+    .enable(flush || threshold_changed || scan_active || scan_reading != '0 || scan_held != '0),
+    .scan_en(scan_en),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    if (flush) begin
+      table_cleared <= rst_n;
+      last_rfm_enable <= timing.rfm_enable;
+      last_raa_imt <= timing.raa_imt;
+      last_raa_mmt <= timing.raa_mmt;
+      scan_active <= 1'b0;
+      scan_address <= '0;
+      scan_done <= '0;
+      scan_reading <= '0;
+      scan_read_rank <= '0;
+      scan_held <= '0;
+    end else begin
+      last_rfm_enable <= timing.rfm_enable;
+      last_raa_imt <= timing.raa_imt;
+      last_raa_mmt <= timing.raa_mmt;
+      scan_reading <= scan_read;
+      scan_read_rank <= scan_address[5:3];
+      scan_held <= scan_hold;
+      if (threshold_changed) begin
+        scan_active <= timing.rfm_enable;
+        scan_address <= '0;
+        scan_done <= '0;
+      end else if ((scan_done | scan_read) == '1) begin
+        scan_active <= scan_address != '1;
+        scan_address <= scan_address + 6'd1;
+        scan_done <= '0;
+      end else begin
+        scan_done <= scan_done | scan_read;
+      end
+    end
+  end
+
+  // RAA thresholds, checked in the cycle after an ACT, a refresh decrement or the scan reaches the
+  // count. A count left at RAA_IMT by a decrement, as after a core reset, asks for one more RFM.
   logic [BANKS:0] check_valid;
   logic [BANKS:0][8:0] check_count;
   logic [BANKS:0][2:0] check_rank;
@@ -616,33 +749,59 @@ module serpa_bank_table
       end
   end
 
-  // RFM requests, one rank at a time
+  // RFM requests, one rank at a time, the waiting ranks taken in turn
   logic [RANKS-1:0] rfm_wanted;
   logic [RANKS-1:0] rfm_wanted_next;
   logic [2:0] rfm_first;
+  logic [2:0] rfm_last;
   logic [RANKS-1:0] rfm_sent;
 
   always_comb begin
-    rfm_first = '0;
-    for (int r = RANKS - 1; r >= 0; r--)
-      if (rfm_wanted[r])
-        rfm_first = 3'(r);
+    rfm_first = rfm_last;
+    for (int i = RANKS - 1; i >= 1; i--)
+      if (rfm_wanted[rfm_last + 3'(i)])
+        rfm_first = rfm_last + 3'(i);
     rfm_sent = rfm_wanted != '0 ? RANKS'(1) << rfm_first : '0;
     rfm_wanted_next = (rfm_wanted & ~rfm_sent) | imt_reached;
+  end
+
+  // ACT stop. A rank stays blocked from a count at RAA_MMT or more until a REFab or RFMab issued
+  // after it has been swept with no such count left. ACTs also wait while the scan has not read
+  // the rank's words, from the cycle after a threshold changes.
+  logic [RANKS-1:0] mmt_block;
+  logic [RANKS-1:0] mmt_block_next;
+  logic [RANKS-1:0] block_lift;
+  logic [RANKS-1:0] block_lift_next;
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      logic lifted;
+
+      lifted = block_lift[r] && !raa_pending[r];
+      mmt_block_next[r] = mmt_reached[r] || (mmt_block[r] && !lifted);
+      block_lift_next[r] = (issue_decrement_rank && issue.rank == 3'(r))
+        || (block_lift[r] && !mmt_reached[r] && !lifted);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
       rfm_wanted <= '0;
+      rfm_last <= '0;
       rfm_request_valid <= 1'b0;
       rfm_request_rank <= '0;
+      mmt_block <= '0;
+      block_lift <= '0;
       raa_block <= '0;
     end else begin
       rfm_wanted <= rfm_wanted_next;
+      rfm_last <= rfm_first;
       rfm_request_valid <= rfm_wanted != '0;
       rfm_request_rank <= rfm_first;
-      for (int r = 0; r < RANKS; r++)
-        raa_block[r] <= (raa_block[r] && !(issue_rfm && issue.rank == 3'(r))) || mmt_reached[r];
+      mmt_block <= mmt_block_next;
+      block_lift <= block_lift_next;
+      raa_block <= (mmt_block_next | scan_hold | scan_held | {RANKS{threshold_changed}})
+        & {RANKS{timing.rfm_enable}};
     end
   end
 
@@ -689,7 +848,7 @@ module serpa_bank_table
         tight = room_spare[k] == 3'd0;
       if (tight)
         hold_next = 1'b1;
-      if (starve_next[k] == STARVE_LIMIT)
+      if (starve_next[k] == STARVE_LIMIT || (sweep_busy[k] && starve_next[k] != '0))
         starved_next = 1'b1;
     end
     if (issue_activate || issue_decrement_rank || issue_decrement_bank)
@@ -719,7 +878,7 @@ module serpa_bank_table
     end else begin
       raa_pending <= raa_pending_next;
       decrement_pending <= decrement_pending_next;
-      activate_hold <= hold_next;
+      activate_hold <= hold_next || sweep_waiting != '0;
       buffer_nearly_full <= hold_next || starved_next;
     end
   end
