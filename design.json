@@ -82,7 +82,9 @@
       "+test=training +seed=11",
       "+test=tracker",
       "+test=turnaround",
-      "+test=backpressure +seed=13"
+      "+test=backpressure +seed=13",
+      "+test=refresh_bounds +seed=5",
+      "+test=refresh_progress +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2501,6 +2501,345 @@ module serpa_tb;
     end
   endtask
 
+  // Refresh and RFM bounds under load, and progress of the requests
+
+  // A core reset with the case's registers loaded ahead of CONFIG_VALID, so that the activate
+  // counts and the refresh schedule start from the initialization with the case's values
+  task automatic restart_refresh_case(input int ctrl, input int refi, input int rfc, input int rfm, input int imt,
+                                      input int mmt, input int decrement);
+    int address [10];
+    int value [10];
+    assert_core_reset();
+    wait_cycles(6);
+    release_core_reset();
+    u_driver_a.flush();
+    u_driver_b.flush();
+    address = '{REG_T_REFI_LO, REG_T_REFI_HI, REG_T_RFC_LO, REG_T_RFC_HI, REG_T_RFM_LO, REG_T_RFM_HI, REG_RAA_IMT,
+                REG_RAA_MMT, REG_RAA_REF_DEC, REG_CTRL};
+    value = '{refi & 8'hff, refi >> 8, rfc & 8'hff, rfc >> 8, rfm & 8'hff, rfm >> 8, imt, mmt, decrement, ctrl};
+    for (int i = 0; i < 10; i++) begin
+      write_after_reset(address[i], value[i]);
+    end
+    load_config();
+    wait_init();
+  endtask
+
+  // Right after the driver hands over its last request, the scoreboard has not taken it yet and
+  // wait_drain can see nothing pending, so the driver queues are emptied first.
+  task automatic drain_case(input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((queued_a != 0 || queued_b != 0) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+    wait_drain(deadline > cycle ? int'(deadline - cycle) : 1);
+  endtask
+
+  // Requests of one sub-channel until cycle stop, with the driver queue kept a few deep, so that a
+  // gap_limit of 1 keeps the block's queues full. 30% are writes. Patterns: 0 bank 1 of random
+  // ranks and groups over rows 0 to 3, 1 row misses over 8 rows to 32 banks, 2 half row hits to
+  // 48 banks, 3 row misses over 8 rows to 64 banks. Bank k is rank k % 8, group k / 8.
+  logic case_traffic_stop;
+
+  task automatic refresh_case_traffic(input int side, input int pattern, input longint stop, input int gap_limit,
+                                      input int auto_pre_percent);
+    int slot;
+    int rank;
+    int group;
+    int bank;
+    int variant;
+    int current [64];
+    for (int k = 0; k < 64; k++) begin
+      current[k] = 0;
+    end
+    while (cycle < stop && !case_traffic_stop) begin
+      if ((side == 0 ? queued_a : queued_b) < 4) begin
+        slot = random_below(pattern == 1 ? 32 : (pattern == 2 ? 48 : 64));
+        rank = slot % 8;
+        group = slot / 8;
+        bank = slot % 4;
+        case (pattern)
+          0: begin
+            rank = random_below(8);
+            group = random_below(8);
+            bank = 1;
+            variant = random_below(4);
+          end
+          2: begin
+            if (random_below(2) == 1) begin
+              current[slot] = (current[slot] + 1 + random_below(3)) % 4;
+            end
+            variant = current[slot];
+          end
+          default: variant = random_below(8);
+        endcase
+        send(side, make_request(side, random_below(100) < 30, rank, group, bank,
+                                row_of(side, rank, group, bank, variant), random_below(2048),
+                                random_below(100) < auto_pre_percent, 1'b0), 1 + random_below(gap_limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Longest REFab interval of each sub-channel, from the second REFab of a rank on, and the
+  // latest RFMab against the protocol checker's deadline (0 or less is in time)
+  logic case_watching;
+  longint case_interval [2];
+  longint case_rfm_late [2];
+
+  task automatic watch_refresh_case();
+    longint last_refresh [2][8];
+    longint seen [2][8];
+    longint owed [2][8];
+    longint deadline;
+    longint time_of;
+    kind_t kind;
+    for (int side = 0; side < 2; side++) begin
+      case_interval[side] = 0;
+      case_rfm_late[side] = NEVER;
+      for (int r = 0; r < 8; r++) begin
+        last_refresh[side][r] = NEVER;
+        seen[side][r] = side == 0 ? u_protocol_a.last_time[r] : u_protocol_b.last_time[r];
+        owed[side][r] = NEVER;
+      end
+    end
+
+    // The checkers take each command at a rising edge, so their state is read at the falling one.
+    while (case_watching) begin
+      @(negedge clk);
+      for (int side = 0; side < 2; side++) begin
+        for (int r = 0; r < 8; r++) begin
+          kind = side == 0 ? u_protocol_a.last_kind[r] : u_protocol_b.last_kind[r];
+          time_of = side == 0 ? u_protocol_a.last_time[r] : u_protocol_b.last_time[r];
+          deadline = side == 0 ? u_protocol_a.rfm_deadline[r] : u_protocol_b.rfm_deadline[r];
+          if (time_of != seen[side][r]) begin
+            seen[side][r] = time_of;
+            if (kind == KIND_REF_AB) begin
+              if (last_refresh[side][r] != NEVER && time_of - last_refresh[side][r] > case_interval[side]) begin
+                case_interval[side] = time_of - last_refresh[side][r];
+              end
+              last_refresh[side][r] = time_of;
+            end
+            if (kind == KIND_RFM_AB) begin
+              if (owed[side][r] != NEVER && time_of - owed[side][r] > case_rfm_late[side]) begin
+                case_rfm_late[side] = time_of - owed[side][r];
+              end
+              owed[side][r] = NEVER;
+            end
+          end
+
+          // The checker drops a deadline once it has reported it, so the earliest one is kept here.
+          if (deadline != NEVER && (owed[side][r] == NEVER || deadline < owed[side][r])) begin
+            owed[side][r] = deadline;
+          end
+        end
+      end
+    end
+  endtask
+
+  // One case of the bounds run: traffic on both sub-channels for span cycles, then the drain.
+  // The protocol checkers hold every REFab interval to T_REFI + 128 and every RFMab to its deadline.
+  task automatic refresh_bounds_case(input string name, input int pattern, input int span, input int gap_limit,
+                                     input int auto_pre_percent, input logic need_refresh, input logic need_rfm);
+    int errors_before;
+    longint refreshes_before [2];
+    longint rfms_before [2];
+    longint stop;
+    errors_before = error_count;
+    refreshes_before[0] = refreshes_a;
+    refreshes_before[1] = refreshes_b;
+    rfms_before[0] = rfms_a;
+    rfms_before[1] = rfms_b;
+    stop = cycle + span;
+    case_traffic_stop = 1'b0;
+    case_watching = 1'b1;
+    fork
+      watch_refresh_case();
+      begin
+        fork
+          refresh_case_traffic(0, pattern, stop, gap_limit, auto_pre_percent);
+          refresh_case_traffic(1, pattern, stop, gap_limit, auto_pre_percent);
+        join
+        drain_case(8000);
+        case_watching = 1'b0;
+      end
+    join
+    $display("case %s: REFab %0d and %0d, longest interval %0d and %0d cycles against %0d", name,
+             refreshes_a - refreshes_before[0], refreshes_b - refreshes_before[1], case_interval[0], case_interval[1],
+             u_protocol_a.refresh_limit());
+    if (case_rfm_late[0] != NEVER || case_rfm_late[1] != NEVER) begin
+      $display("case %s: RFMab %0d and %0d, the latest %0d and %0d cycles from its deadline (0 or less is in time)", name,
+               rfms_a - rfms_before[0], rfms_b - rfms_before[1], case_rfm_late[0], case_rfm_late[1]);
+    end
+    $display("case %s: %0d errors", name, error_count - errors_before);
+    if (need_refresh && (refreshes_a == refreshes_before[0] || refreshes_b == refreshes_before[1])) begin
+      error_at(cycle, $sformatf("case %s: no REFab under the traffic", name));
+    end
+    if (need_rfm && (rfms_a == rfms_before[0] || rfms_b == rfms_before[1])) begin
+      error_at(cycle, $sformatf("case %s: no RFMab under the traffic", name));
+    end
+  endtask
+
+  // REFab intervals and RFMab deadlines, each case from a core reset with its own registers:
+  // A refresh only, with full queues on bank 1 of every rank and group;
+  // B RFM only, at RAA_IMT 2, with full queues of row misses over 32 banks;
+  // C both, at 50% load with half row hits over 48 banks.
+  task automatic test_refresh_bounds();
+    restart_refresh_case(8'h01, 300, 20, 236, 32, 96, 32);
+    refresh_bounds_case("A", 0, 3000, 1, 50, 1'b1, 1'b0);
+    restart_refresh_case(8'h02, 3120, 236, 19, 2, 6, 32);
+    refresh_bounds_case("B", 1, 3000, 1, 50, 1'b0, 1'b1);
+    restart_refresh_case(8'h03, 310, 34, 195, 51, 166, 185);
+    refresh_bounds_case("C", 2, 3000, 3, 0, 1'b1, 1'b1);
+  endtask
+
+  // Progress bound of the oldest request. The interface bounds its wait by the bank wait bound
+  // unless its rank is refreshed or given an RFMab meanwhile. We add one full refresh interval,
+  // one T_RFC and one T_RFM to that, which is 3,839 cycles at the reset values with T_RFM 19.
+  // The turnaround bound B in it is taken from above, with the column spacing S no less than
+  // the largest spacing register and the spread of all latencies plus the largest gap (postamble
+  // 3, preamble 3 and BUF_DELAY 7). That keeps the scoreboard's pairwise search out of this
+  // function, which costs much code wherever it is called. B is still 64 at the reset values.
+  function automatic int progress_bound();
+    int spacing;
+    int lowest;
+    int highest;
+    int latency;
+    int spacings [5];
+    spacings = '{REG_T_WTR_L, REG_T_WTR_S, REG_T_RTW, REG_T_CCD_L, REG_T_CCD_L_WR};
+    spacing = 2;
+    foreach (spacings[k]) begin
+      if (registers[spacings[k]*8 +: 8] > spacing) begin
+        spacing = registers[spacings[k]*8 +: 8];
+      end
+    end
+    lowest = 255;
+    highest = 0;
+    for (int i = 0; i < 64; i++) begin
+      latency = registers[(REG_RANK_A + 8 * (i / 4) + i % 4)*8 +: 8];
+      lowest = latency < lowest ? latency : lowest;
+      highest = latency > highest ? latency : highest;
+    end
+    if (highest - lowest + 15 > spacing) begin
+      spacing = highest - lowest + 15;
+    end
+    return u_protocol_a.refresh_limit() + u_protocol_a.wide(REG_T_RFC_LO) + u_protocol_a.wide(REG_T_RFM_LO) +
+           registers[REG_BANK_WAIT_LIMIT*8 +: 8] + 208 +
+           (registers[REG_TURNAROUND_LIMIT*8 +: 8] > registers[REG_T_RCD*8 +: 8] ?
+            registers[REG_TURNAROUND_LIMIT*8 +: 8] : registers[REG_T_RCD*8 +: 8]) + spacing + 9;
+  endfunction
+
+  // The oldest pending request of a sub-channel must be issued within progress_bound() of becoming
+  // the oldest (as "Bank wait" defines it), and a sub-channel with requests pending must issue a
+  // column command at least that often. With at most 48 requests pending, every request is then
+  // finished within 48 bounds of its acceptance.
+  logic progress_watching;
+  int progress_errors;
+  int progress_limit;
+
+  task automatic watch_progress();
+    longint since [2];
+    longint reported [2];
+    logic starved [2];
+    int senior;
+    longint senior_since;
+    longint senior_serial;
+    logic valid;
+    command_t command;
+    for (int side = 0; side < 2; side++) begin
+      since[side] = cycle;
+      reported[side] = -1;
+      starved[side] = 1'b0;
+    end
+    progress_limit = progress_bound();
+    while (progress_watching) begin
+      @(posedge clk);
+      for (int side = 0; side < 2; side++) begin
+        valid = side == 0 ? command_a_valid : command_b_valid;
+        command = side == 0 ? command_a : command_b;
+        if ((side == 0 ? pending_a : pending_b) == 0 || (valid && command.kind inside {KIND_RD, KIND_WR})) begin
+          since[side] = cycle;
+          starved[side] = 1'b0;
+        end else if (cycle - since[side] > progress_limit && !starved[side]) begin
+          error_at(cycle, $sformatf("%s: no column command for %0d cycles with %0d requests pending, bound %0d",
+                                    side == 0 ? "A" : "B", cycle - since[side], side == 0 ? pending_a : pending_b,
+                                    progress_limit));
+          starved[side] = 1'b1;
+          progress_errors = progress_errors + 1;
+        end
+
+        senior = side == 0 ? u_scoreboard_a.senior : u_scoreboard_b.senior;
+        senior_since = side == 0 ? u_scoreboard_a.senior_since : u_scoreboard_b.senior_since;
+        senior_serial = side == 0 ? u_scoreboard_a.senior_serial : u_scoreboard_b.senior_serial;
+        if (senior >= 0 && cycle - senior_since > progress_limit && senior_serial != reported[side]) begin
+          error_at(cycle, $sformatf("%s: oldest request waits %0d cycles since it became the oldest, bound %0d: %s",
+                                    side == 0 ? "A" : "B", cycle - senior_since, progress_limit,
+                                    side == 0 ? u_scoreboard_a.request_text(senior) :
+                                                u_scoreboard_b.request_text(senior)));
+          reported[side] = senior_serial;
+          progress_errors = progress_errors + 1;
+        end
+      end
+    end
+  endtask
+
+  // Requests that a rank's refresh or RFM must not hold for ever:
+  // A RAA_IMT 1, where every ACT makes an RFMab due, and a single read, then a write;
+  // B T_RFM + T_RFC at 486 against T_REFI + 40 at 533, with row misses at 20% load on B.
+  // The watch works out its bound as it starts, so the drains wait for a cycle first.
+  task automatic test_refresh_progress();
+    longint stop;
+    longint refreshes_before;
+    progress_errors = 0;
+    restart_refresh_case(8'h02, 3120, 236, 19, 1, 3, 32);
+    progress_watching = 1'b1;
+    fork
+      watch_progress();
+      begin
+        @(posedge clk);
+        send(0, make_request(0, 1'b0, 2, 3, 1, row_of(0, 2, 3, 1, 0), 'h40, 1'b0, 1'b0), 1);
+        drain_case(progress_limit + 200);
+        if (drained()) begin
+          send(0, make_request(0, 1'b1, 2, 3, 1, row_of(0, 2, 3, 1, 1), 'h48, 1'b0, 1'b0), 1);
+          drain_case(progress_limit + 200);
+        end
+        progress_watching = 1'b0;
+      end
+    join
+    $display("case A: %0d progress errors", progress_errors);
+
+    // The traffic stops at the first progress error, since the block does not recover.
+    restart_refresh_case(8'h03, 493, 236, 250, 32, 96, 32);
+    wait_cycles(2400);
+    refreshes_before = refreshes_b;
+    progress_errors = 0;
+    case_traffic_stop = 1'b0;
+    progress_watching = 1'b1;
+    stop = cycle + 20000;
+    fork
+      watch_progress();
+      begin
+        @(posedge clk);
+        fork
+          refresh_case_traffic(1, 3, stop, 9, 0);
+          begin
+            wait (progress_errors > 0 || cycle >= stop);
+            case_traffic_stop = 1'b1;
+          end
+        join
+        drain_case(progress_limit + 200);
+        progress_watching = 1'b0;
+      end
+    join
+    $display("case B: %0d progress errors, %0d REFab on B", progress_errors, refreshes_b - refreshes_before);
+
+    // A block left stuck is reset, so that the end of the run does not wait for it.
+    if (!drained()) begin
+      restart_refresh_case(8'h03, 3120, 236, 236, 32, 96, 32);
+    end
+  endtask
+
   // end of run
 
   task automatic require_work(input string what, input longint count);
@@ -2614,6 +2953,8 @@ module serpa_tb;
         test_update_buffer();
       end
       "bank_group": test_bank_group();
+      "refresh_bounds": test_refresh_bounds();
+      "refresh_progress": test_refresh_progress();
       "update_buffer": test_update_buffer();
       "starvation": test_starvation();
       "replay": ;
