@@ -2840,6 +2840,214 @@ module serpa_tb;
     end
   endtask
 
+  // Ring reads met by a core reset of eight cycles that falls 21 to 36 cycles after the ring_clk
+  // edge that takes the last byte, so that the reset reaches the core while the acknowledge
+  // crosses back to the ring. Each read must be made before the reset, with the value held then,
+  // or refused. BANK_WAIT_LIMIT is read at its reset value and at 0x5a, and 0x47 has no register.
+  task automatic test_ring_read_reset();
+    int refused;
+    int made;
+    random_traffic(0, 60, 8'hff, 3, 30, 2, 5);
+    random_traffic(1, 60, 8'hff, 3, 30, 2, 5);
+    wait_drain(20000);
+    refused = 0;
+    made = 0;
+    for (int delay = 21; delay <= 36; delay++) begin
+      ring_read_reset_trial(REG_BANK_WAIT_LIMIT, 8'h40, delay, 0.3, refused, made);
+      ring_read_reset_trial(8'h47, 8'h00, delay, 0.55, refused, made);
+      write_register(REG_BANK_WAIT_LIMIT, 8'h5a);
+      ring_read_reset_trial(REG_BANK_WAIT_LIMIT, 8'h5a, delay, 0.8, refused, made);
+    end
+    $display("ring reads met by a core reset: %0d made before it, %0d refused, %0d wrong", made, refused,
+             48 - made - refused);
+  endtask
+
+  task automatic ring_read_reset_trial(input int address, input int value, input int delay, input real phase,
+                                       inout int refused, inout int made);
+    int data;
+    int status;
+    logic lost;
+    longint previous;
+    longint last_byte;
+    @(posedge ring_clk);
+    previous = u_ring.last_byte_cycle;
+    fork
+      u_ring.access(1'b0, address, 0, data, status, lost);
+      begin
+        wait (u_ring.last_byte_cycle != previous);
+        last_byte = u_ring.last_byte_cycle;
+        run_to_cycle(last_byte + delay);
+        #(period_ns * phase);
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        release_core_reset();
+      end
+    join
+
+    // The ring master has already checked the status against the address and the data against
+    // the values before and after the reset. A read made after the reset is wrong as well here.
+    if (lost) begin
+      error_at(cycle, $sformatf("ring read of 0x%02x lost across a core reset", address));
+    end else if (status == STATUS_IN_RESET && data == 0) begin
+      refused = refused + 1;
+    end else if (status == (address == 8'h47 ? STATUS_NO_REGISTER : STATUS_DONE) && data == value) begin
+      made = made + 1;
+    end else begin
+      error_at(cycle, $sformatf("ring read of 0x%02x holding 0x%02x, met by a core reset %0d cycles after its last byte: response {0x80, 0x%02x, 0x%02x, 0x%02x}",
+                                address, value, delay, address, data, status));
+    end
+    wait_init();
+  endtask
+
+  // Activate counts at or above RAA_MMT. Default traffic comes first, so that every kind of work
+  // is seen, and each case then starts from a core reset with its own settings ahead of CONFIG_VALID.
+  task automatic test_raa_limit();
+    random_traffic(0, 60, 8'hff, 3, 30, 2, 5);
+    random_traffic(1, 60, 8'hff, 3, 30, 2, 5);
+    wait_drain(20000);
+    raa_count_kept_while_off();
+    raa_thresholds_lowered();
+  endtask
+
+  task automatic restart_core();
+    assert_core_reset();
+    wait_cycles(6);
+    release_core_reset();
+    u_driver_a.flush();
+    u_driver_b.flush();
+  endtask
+
+  // Refresh on and RFM off from the initialization, where every count starts at RAA_MMT (96).
+  // 51 RDAs to rank 5, group 3, bank 3 of A each take an ACT, so the count reaches 147. Once
+  // RFM_ENABLE is set, reads to other rows of that bank may take their ACTs only after RFMabs or
+  // refreshes have brought the count below RAA_MMT, and they must then be served.
+  task automatic raa_count_kept_while_off();
+    restart_core();
+    write_after_reset(REG_CTRL, 8'h01);
+    load_config();
+    wait_init();
+    for (int i = 0; i < 51; i++) begin
+      send(0, make_request(0, 1'b0, 5, 3, 3, i % 2, 8 * i, 1'b1, 1'b0), 1);
+    end
+    wait_idle();
+    $display("A: count of rank 5 group 3 bank 3 at %0d before RFM_ENABLE is set, RAA_MMT %0d",
+             u_protocol_a.bank_activates[{3'd5, 3'd3, 2'd3}], registers[REG_RAA_MMT*8 +: 8]);
+    write_register(REG_CTRL, 8'h03);
+    for (int i = 0; i < 4; i++) begin
+      send(0, make_request(0, 1'b0, 5, 3, 3, 2 + i % 2, 8 * i, 1'b1, 1'b0), 1);
+    end
+
+    // The limit spans several refresh intervals, since two REFabs at RAA_REF_DEC 32 would also
+    // bring the count below RAA_MMT.
+    wait_drain(20000);
+  endtask
+
+  function automatic logic initial_rfms_done();
+    for (int side = 0; side < 2; side++) begin
+      for (int r = 0; r < 8; r++) begin
+        if (reset_rfm_count[side][r] < reset_rfms_owed()) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // With RAA_IMT 24 and RAA_MMT 105, the four RFMabs after the initialization leave every count at 9.
+  // RAA_IMT and RAA_MMT are then lowered to 2 and 4 on an idle block, with refresh off, and a read
+  // to rank 2, group 3, bank 1 of A must wait for RFMabs that bring its count below 4.
+  task automatic raa_thresholds_lowered();
+    longint deadline;
+    restart_core();
+    write_after_reset(REG_CTRL, 8'h02);
+    write_after_reset(REG_RAA_IMT, 24);
+    write_after_reset(REG_RAA_MMT, 105);
+    write_after_reset(REG_RAA_REF_DEC, 0);
+    load_config();
+    wait_init();
+
+    // Four RFMabs per rank after the initialization, with T_RFM quiet gaps between them that would
+    // pass for idle. Each comes within T_RFM + 128 cycles of the one before.
+    deadline = cycle + 4 * (registers[REG_T_RFM_LO*8 +: 8] + 256 * registers[REG_T_RFM_HI*8 +: 8] + 128) + 200;
+    while (!initial_rfms_done() && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (!initial_rfms_done()) begin
+      error_at(cycle, "the RFMabs after the initialization did not end");
+    end
+    wait_idle();
+    $display("A: count of rank 2 group 3 bank 1 at %0d on the idle block",
+             u_protocol_a.bank_activates[{3'd2, 3'd3, 2'd1}]);
+    write_register(REG_RAA_IMT, 2);
+    write_register(REG_RAA_MMT, 4);
+    send(0, make_request(0, 1'b0, 2, 3, 1, 'h10, 0, 1'b0, 1'b0), 1);
+
+    // Four RFMabs at most T_RFM + 128 apart, and then the bank wait bound
+    wait_drain(5000);
+  endtask
+
+  // A WR to bank 0 of rank 2, group 6, row 5 on an idle sub-channel, then a RD or WR to bank 1 or
+  // bank 0 of that group, offered 30 to 62 cycles after the WR left the pins. T_WTR_L and
+  // T_CCD_L_WR are 63 in the first pass and 61 in the second, beyond the bank spacings that the
+  // supported range allows. Refresh is off.
+  task automatic test_write_spacing();
+    stop_for_config();
+    write_register(REG_T_WTR_L, 63);
+    write_register(REG_T_CCD_L_WR, 63);
+    for (int side = 0; side < 2; side++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        send(side, make_request(side, 1'b0, 2, 6, bank, 5, 0, 1'b0, 1'b0), 1);
+      end
+    end
+    wait_idle();
+    write_spacing_pass(1);
+    stop_for_config();
+    write_register(REG_T_CCD_L_WR, 61);
+    write_register(REG_T_WTR_L, 61);
+    write_spacing_pass(0);
+  endtask
+
+  task automatic write_spacing_pass(input int second_bank);
+    for (int delay = 30; delay <= 62; delay++) begin
+      for (int second_write = 0; second_write < 2; second_write++) begin
+        fork
+          write_spacing_trial(0, second_write, second_bank, delay);
+          write_spacing_trial(1, second_write, second_bank, delay);
+        join
+        wait_idle();
+      end
+    end
+  endtask
+
+  task automatic write_spacing_trial(input int side, input logic second_write, input int second_bank,
+                                     input int delay);
+    longint first;
+    longint second;
+    int spacing;
+    string rule;
+    string name;
+    string kind;
+    send(side, make_request(side, 1'b1, 2, 6, 0, 5, 16 * delay, 1'b0, 1'b0), 1);
+    wait_column(side, 2, 6, 0, first);
+    wait_cycles(delay);
+    send(side, make_request(side, second_write, 2, 6, second_bank, 5, 16 * delay + 1024, 1'b0, 1'b0), 1);
+    wait_column(side, 2, 6, second_bank, second);
+    if (second_write) begin
+      rule = "T_CCD_L_WR";
+      kind = "WR";
+      spacing = registers[REG_T_CCD_L_WR*8 +: 8];
+    end else begin
+      rule = "T_WTR_L";
+      kind = "RD";
+      spacing = registers[REG_T_WTR_L*8 +: 8];
+    end
+    name = side == 0 ? "A" : "B";
+    if (second - first < spacing) begin
+      error_at(second, $sformatf("%s: %s to rank 2 group 6 bank %0d in cycle %0d, %0d cycles after the WR to bank 0, offered %0d cycles after it; %s is %0d",
+                                 name, kind, second_bank, second, second - first, delay, rule, spacing));
+    end
+  endtask
+
   // end of run
 
   task automatic require_work(input string what, input longint count);
@@ -2957,6 +3165,9 @@ module serpa_tb;
       "refresh_progress": test_refresh_progress();
       "update_buffer": test_update_buffer();
       "starvation": test_starvation();
+      "ring_read_reset": test_ring_read_reset();
+      "raa_limit": test_raa_limit();
+      "write_spacing": test_write_spacing();
       "replay": ;
       default: error_at(0, {"unknown test ", test});
     endcase

@@ -257,7 +257,8 @@ module serpa_tb_protocol
         end
         need(t - act_history[rank][0] >= reg8(REG_T_FAW), t, "T_FAW");
         if (rfm_enable()) begin
-          need(bank_activates[index] < reg8(REG_RAA_MMT), t, "RAA_MMT");
+          need(bank_activates[index] < reg8(REG_RAA_MMT), t,
+               $sformatf("RAA_MMT %0d with the count at %0d", reg8(REG_RAA_MMT), bank_activates[index]));
         end
         bank_open[index] = 1'b1;
         bank_closing[index] = 1'b0;

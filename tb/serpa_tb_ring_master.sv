@@ -219,8 +219,14 @@ module serpa_tb_ring_master
     logic in_reset_seen;
     longint last_byte;
     logic [7:0] expected;
+    logic [7:0] value_before;
+    logic [7:0] value_at_reset;
+    logic known_before;
     resets_before = ring_resets;
     core_before = core_resets;
+    value_before = register_map[address][24] ? mirror[address] : 8'h00;
+    value_at_reset = register_map[address][24] ? register_map[address][15:8] : 8'h00;
+    known_before = !unknown[address];
     held_at_start = core_held;
     core_held_seen = core_held;
     response_count = 0;
@@ -299,6 +305,13 @@ module serpa_tb_ring_master
           end else if (address != REG_STATUS && read_data != expected && core_resets == core_before) begin
             error_at(ring_cycle, $sformatf("ring: read 0x%02x from 0x%02x, 0x%02x expected", read_data, address,
                                            expected));
+
+          // A read that a core reset met carries the value before the reset, or after it if the frame
+          // ended after the fall.
+          end else if (address != REG_STATUS && core_resets != core_before && known_before &&
+                       read_data != value_before && read_data != value_at_reset) begin
+            error_at(ring_cycle, $sformatf("ring: read 0x%02x from 0x%02x with status 0x%02x across a core reset, 0x%02x before it or 0x%02x after it expected",
+                                           read_data, address, status, value_before, value_at_reset));
           end
         end
       end
