@@ -466,9 +466,10 @@ module serpa_bank_table
       activate_allocate = activate_here && word_hit == '0;
       sweep_allocate = sweeping[k] && free_count >= 3'd3;
 
-      // While a sweep runs, ACTs are held as long as one of their words is in the buffer, and from
-      // SWEEP_LATE cycles of sweeps without a break, until the last pending sweep has taken its
-      // words. A sweep gives up the port to lookups for one cycle at most before ready drops.
+      // While a sweep runs, ACTs are held as long as one of their words is in the buffer, and once
+      // SWEEP_LATE cycles pass without a rank's sweep taking its last word, until one does. Under
+      // back-to-back sweeps the count starts again at each rank, so ACTs are never held for good. A
+      // sweep gives up the port to lookups for one cycle at most before ready drops.
       sweep_waiting[k] = (sweeping[k] && other_count != '0)
         || ((sweeping[k] || sweep_pending[k] != '0) && sweep_age[k] >= SWEEP_LATE);
       sweep_busy[k] = sweeping[k] || swept_count != '0;
@@ -502,7 +503,7 @@ module serpa_bank_table
         sweep_rank_next[k] = '0;
       end
       sweep_pending_next[k] = pending;
-      if (!sweeping[k] && sweep_pending[k] == '0)
+      if ((!sweeping[k] && sweep_pending[k] == '0) || (sweep_allocate && sweep_group[k] == 3'(GROUPS - 1)))
         sweep_age_next[k] = '0;
       else
         sweep_age_next[k] = sweep_age[k] + 6'(sweep_age[k] != '1);
