@@ -441,8 +441,10 @@ Where requests meet on one resource, the outcome is:
    * - same tag
      - tags are not compared; each read or write is returned or pulled
        with its own tag, in issue order
-   * - a request and a refresh of its rank
-     - the refresh goes first once due; the request waits for T_RFC
+   * - a request and a refresh or RFMab of its rank
+     - the refresh or RFMab goes first once due, and the request waits for
+       T_RFC or T_RFM. Column commands to the rank can still go ahead of an
+       RFMab until T_RCD + 4 cycles after the rank's last ACT
    * - a request and training of its rank
      - the request waits until the training hold ends
    * - sub-channel A and sub-channel B
@@ -524,6 +526,12 @@ its rank by RAA_REF_DEC. A count never goes below 0. With RFM_ENABLE set:
 With RFM_ENABLE clear the counts are kept and none of these rules applies,
 but RFMabs already owed still go out.
 
+The rules hold for the counts as they stand. When RFM_ENABLE is set, or
+RAA_IMT or RAA_MMT changes, every count is compared with the new values, so a
+count raised while RFM_ENABLE was clear, or one left at or above a lowered
+threshold, is brought below RAA_IMT by RFMabs (or refreshes) before its bank
+takes another ACT at RAA_MMT or more.
+
 With REFRESH_ENABLE set and REFRESH_SAME_BANK clear, every rank gets a REFab,
 preceded by a PREab, at intervals of at most T_REFI + 128 cycles. With
 REFRESH_SAME_BANK set, every rank gets REFsb for bank 0, 1, 2 and 3 of every
@@ -552,7 +560,10 @@ from there, but not from the end of initialization.
 
 The block can have up to four buffered bank-table updates per bank RAM. While
 updates wait to be written back, ``req_X_ready`` can drop for a few cycles at
-a time and ACTs can be held for a few cycles. No update is ever lost, whatever
+a time, and while a refresh or RFMab is swept into the bank table ACTs can be
+held for tens of cycles. A write of CTRL, RAA_IMT or RAA_MMT that changes
+RFM_ENABLE or a threshold holds each rank's ACTs until every count of the rank
+has been compared with the new values, which takes up to about 130 cycles. No update is ever lost, whatever
 the mix of ACTs, PREs, precharge-alls and refreshes, so the bank state rules
 above hold in every case.
 
@@ -889,12 +900,16 @@ The refresh limits keep the refresh interval of "Bank table and refresh"
 when an RFMab meets a refresh. An RFMab holds its rank for T_RFM, and the
 DRAM timing rules put R between a refresh and the PREab or RFMab after it,
 so a refresh that has an RFMab before it comes at least R + T_RFM after the
-previous refresh. The block shortens its refresh period by T_RFM - 40 to
-make room, and the PREab, T_RP and the pipeline take the rest of the 128
-cycles. For example, with REFRESH_SAME_BANK set and T_REFI at 520, T_RFM may
-be 105 with T_RFCSB at 65, or 66 with T_RFCSB at its reset value. T_RFM at
-236 is outside the range, and no schedule could keep the interval there,
-because T_RFCSB + T_RFM is 340 cycles against an interval of 258.
+previous refresh. A rank therefore stops taking ACTs P + 56 - T_RFM cycles
+after its last refresh, when an RFMab that its earlier ACTs still call for
+could no longer be followed by the refresh in time, and any RFMab owed from
+then on is followed by the refresh at once. Its open rows are still read and
+written until the refresh falls due. At the edge of the range a rank thus
+takes new ACTs for 16 cycles after R in each interval. For example, with
+REFRESH_SAME_BANK set and T_REFI at 520, T_RFM may be 105 with T_RFCSB at 65,
+or 66 with T_RFCSB at its reset value. T_RFM at 236 is outside the range,
+and no schedule could keep the interval there, because T_RFCSB + T_RFM is 340
+cycles against an interval of 258.
 
 Resets
 ------

@@ -321,9 +321,24 @@ the time its word arrives, counting the word of the ACT in C4 and the ACT that
 may be granted in the same cycle, so the hold rises with one free word left. A
 REF or RFM does not write its eight words per RAM at once. It marks its rank for
 a sweep that takes one word at a time, only while at least three words are free,
-and the rank's ACTs and its next refresh wait until the sweep has passed.
-``req_X_ready`` is registered, so it is decided a cycle ahead. It drops while a
-buffer is nearly full, and while a buffer has waited four cycles for a free port.
+and the rank's ACTs and its next refresh wait until the sweep has passed. Pending
+sweeps, RFM requests and write-backs are each taken in turn from the one after
+the last served, so no rank waits behind the others for good. While a sweep runs,
+ACTs are held as long as one of their words is in its buffer, and once 32 cycles
+pass without a rank's sweep finishing, until one does. ``req_X_ready`` is
+registered, so it is decided a cycle ahead. It drops while a buffer is nearly
+full, while a buffer has waited four cycles for a free port, and while a buffer
+with sweep words has lost one cycle to a lookup. With these rules a sweep ends
+within about 90 cycles of its REF or RFMab when no other sweep is queued in its
+RAMs, and about 32 cycles later for each one that is.
+
+The RAA thresholds are compared when a count changes, and also on every count
+when RFM_ENABLE, RAA_IMT or RAA_MMT changes. Such a change starts a scan that
+reads all 64 addresses of the four RAMs through the same compare, and each rank's
+ACTs wait until the scan has read its words. So a count raised while RFM was off,
+or left above a threshold that was just lowered, still gets its RFMab, and no ACT
+goes to a bank at RAA_MMT or more. The ACT stop of a rank at RAA_MMT lifts only
+once a REF or RFMab issued after it has been swept with no count at RAA_MMT left.
 
 For example, a stream that reads bank 0 of every bank group each cycle keeps RAM
 0 busy. The ACTs of that stream collect in RAM 0's buffer until it has one free
@@ -368,6 +383,28 @@ or same-bank as a register selects, and an RFM when a bank's RAA crosses its
 threshold. REF decrements the RAA of the refreshed banks through the update
 buffer. The busy timers then keep the pick away from the rank, or from bank k of
 every bank group, until tRFC, tRFM or tRFCsb has passed.
+
+Each rank counts the cycles since its own last refresh, and the refresh falls
+due 64 cycles before the interval (tREFI, or tREFI / 4 for same-bank refresh)
+runs out, which leaves room for the PREab and tRP. With all-bank refresh the
+rank's ACTs stop 16 cycles earlier, so that the rows opened last are still
+read before the PREab. An RFMab that meets a refresh pushes it back by tRFM
+and its own PREab, so with refresh management on a rank also stops taking ACTs
+once an RFMab could no longer be followed by the refresh in time (P + 56 -
+tRFM cycles after the last refresh), and a refresh then follows any RFMab owed
+after that point. Counting from each rank's own refresh, rather than from one
+timer for all ranks, keeps a late refresh from eating into the next interval,
+which matters at the edge of the supported range where only a few cycles
+after tRFC are left for ACTs. When refresh starts, the ranks' counts are set an
+eighth of the due point apart, in the order 0, 2, 4, 6, 1, 3, 5, 7, so that
+neighbouring ranks are refreshed half an interval apart.
+
+A due rank's entries are held until its REF or RFMab, or row hits could delay
+it without bound. An RFMab can fall due right after the ACT that raised the
+count, and with RAA_IMT at 1 every ACT does that. So for tRCD + 4 cycles after
+a rank's last ACT its column commands still go, which lets the request that
+opened the row finish before the PREab closes it. The PREab, REF and RFMab
+offers of the eight ranks are taken in turn, after any RFM sequence.
 
 ``serpa_train`` sequences the data buffers' training modes. While a rank is
 being trained, the pick holds its queued commands, and the training unit passes
@@ -1014,6 +1051,22 @@ in every run. Each run is selected by a plusarg.
      - The turnaround hold, also while the held rank is in refresh.
    * - ``test=backpressure``
      - Ready low from a full queue and from a nearly full update buffer.
+   * - ``test=refresh_bounds``
+     - REFab intervals and RFMab deadlines under full load on one bank index,
+       under RFMs on many banks, and at the smallest T_REFI with RFMs.
+   * - ``test=refresh_progress``
+     - Progress of every request with RAA_IMT at 1, and with T_RFM + T_RFC
+       near the top of the supported range: the oldest request and the column
+       commands of each sub-channel are held to a bound.
+   * - ``test=ring_read_reset``
+     - Ring reads met by a core reset while the acknowledge crosses back, each
+       made before the reset with the register's value or refused.
+   * - ``test=raa_limit``
+     - Counts at RAA_MMT or more left from RFM off and from lowered
+       thresholds: no ACT to such a bank, and every request then served.
+   * - ``test=write_spacing``
+     - T_WTR_L and T_CCD_L_WR at 61 and 63 for a request that arrives after
+       the write issued.
 
 Two Murphi models are checked before the pick and the bank table are written,
 and ``make model`` runs them. ``model/ordering.m`` checks same-address ordering

@@ -1,10 +1,10 @@
-// Refresh and refresh management of the eight ranks of one sub-channel. A tick cuts the refresh
-// period into eight slots and makes one rank due in each, and the bank table asks for an RFMab when
-// an ACT count reaches RAA_IMT. A due rank gets a PREab (a PREsb for a same-bank refresh) and, once
-// T_RP has passed, its REF or RFM, with RFM sequences offered first. The rank or bank then reports
-// busy for T_RFC, T_RFM or T_RFCSB, and while the bank table sweeps the decrement into its buffers.
-// After initialization every rank gets RFMs back to back until its counts, which restart at
-// RAA_MMT, are below RAA_IMT.
+// Refresh and refresh management of the eight ranks of one sub-channel. Each rank counts the
+// cycles since its last refresh and falls due 128 cycles before the interval ends, and the bank
+// table asks for an RFMab when an ACT count reaches RAA_IMT. A due rank gets a PREab (a PREsb for
+// a same-bank refresh) and, once T_RP has passed, its REF or RFM, with RFM sequences offered first
+// and the ranks taken in turn. The rank or bank then reports busy for T_RFC, T_RFM or T_RFCSB, and
+// while the bank table sweeps the decrement into its buffers. After initialization every rank gets
+// RFMs back to back until its counts, which restart at RAA_MMT, are below RAA_IMT.
 module serpa_refresh
   import serpa_pkg::*;
 (
@@ -42,55 +42,16 @@ module serpa_refresh
     WAIT_BANK = 2'd2
   } wait_kind_t;
 
-  localparam logic [9:0] RFM_ALLOWANCE = 10'd40;
-
-  // refresh slots
-  logic [13:0] refresh_period;
-  logic [13:0] refresh_span;
-  logic [10:0] slot_length;
-  logic [10:0] slot_count;
-  logic [2:0] slot_index;
-  logic [2:0] slot_rank;
-  logic slot_end;
-  logic slot_tick;
-  logic running;
-
-  // An RFM that falls due just before a refresh goes first and pushes that refresh back by T_RFM,
-  // a PREab and T_RP, which the register rules keep within T_RFM + 56. The interval may run 128
-  // past the period, so with RFM enabled we shorten the span by T_RFM - 40 and leave 32 cycles for
-  // the pipeline and the arbitration. The span never drops below half the period.
-  always_comb begin
-    logic [13:0] margin;
-
-    refresh_period = timing.refresh_same_bank ? {2'd0, timing.t_refi[13:2]} : timing.t_refi;
-    margin = timing.rfm_enable && timing.t_rfm > RFM_ALLOWANCE ? 14'(timing.t_rfm - RFM_ALLOWANCE) : 14'd0;
-    if (margin > {1'b0, refresh_period[13:1]})
-      refresh_span = {1'b0, refresh_period[13:1]};
-    else
-      refresh_span = refresh_period - margin;
-    slot_length = refresh_span[13:3];
-  end
-
-  assign running = enable && timing.refresh_enable;
-  assign slot_end = slot_count == '0;
-
-  // The slot tick is registered, so the due rank is known at the start of the cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n || !running) begin
-      slot_count <= slot_length;
-      slot_index <= 3'(RANKS - 1);
-      slot_tick <= 1'b0;
-    end else begin
-      slot_count <= slot_end ? slot_length : slot_count - 11'd1;
-      slot_index <= slot_index + 3'(slot_end);
-      slot_tick <= slot_end;
-    end
-  end
-
-  // Ranks fall due in the order 0, 2, 4, 6, 1, 3, 5, 7, which puts ranks with neighbouring numbers
-  // half a span apart, so traffic spread over two such ranks always finds one of them free
-  // unless T_RFC is longer than half the span.
-  assign slot_rank = {slot_index[1:0], slot_index[2]};
+  // A refresh falls due 72 cycles before the interval ends, which covers its PREab, T_RP and the
+  // step of the interval count. An RFMab that meets a refresh pushes it back by up to T_RFM + 80
+  // more cycles, for its PREab, T_RP, two offers and the step. So with RFM enabled a rank stops
+  // taking ACTs once an RFMab from then on could no longer keep its interval, and a refresh follows
+  // at once any RFMab owed after that point. With all-bank refresh ACTs also stop 16 cycles before
+  // the due point, so that the rows opened last are still read.
+  localparam logic [13:0] DUE_LEAD = 14'd72;
+  localparam logic [13:0] RFM_LEAD = 14'd80;
+  localparam logic [13:0] ACTIVATE_LEAD = 14'd16;
+  localparam logic [13:0] INTERVAL_SLACK = 14'd128;
 
   // issue record, by rank
   logic [RANKS-1:0] issue_rank;
@@ -114,6 +75,184 @@ module serpa_refresh
   assign issue_rfm = issue.command == CMD_RFM_ALL;
   assign issue_activate = issue.command == CMD_ACT;
   assign issue_spends = issue_refresh_all || issue_refresh_bank || issue.command == CMD_MRW;
+
+  // Interval points, in steps of eight cycles. Each rank counts down to the earlier of its stop
+  // and due points and then over the gap to the later one. The points change only with the
+  // registers, so they are registered.
+  logic running;
+  logic [13:0] refresh_period;
+  logic [10:0] first_next;
+  logic [10:0] gap_next;
+  logic first_is_stop_next;
+  logic stop_used_next;
+  logic [10:0] first;
+  logic [10:0] gap;
+  logic first_is_stop;
+  logic stop_used;
+  logic [4:0] grace_length;
+  logic same_bank_seen;
+
+  assign running = enable && timing.refresh_enable;
+
+  always_comb begin
+    logic [13:0] due_point;
+    logic [13:0] stop_point;
+    logic [15:0] rfm_stop;
+
+    refresh_period = timing.refresh_same_bank ? {2'd0, timing.t_refi[13:2]} : timing.t_refi;
+    due_point = refresh_period > DUE_LEAD ? refresh_period - DUE_LEAD : '0;
+    stop_used_next = !timing.refresh_same_bank || timing.rfm_enable;
+    if (timing.refresh_same_bank)
+      stop_point = '1;
+    else if (due_point > ACTIVATE_LEAD)
+      stop_point = due_point - ACTIVATE_LEAD;
+    else
+      stop_point = '0;
+    rfm_stop = {2'b00, refresh_period} + 16'(INTERVAL_SLACK) - 16'(timing.t_rfm) - 16'(RFM_LEAD);
+    if (timing.rfm_enable) begin
+      if (rfm_stop[15])
+        stop_point = '0;
+      else if (rfm_stop < 16'(stop_point))
+        stop_point = rfm_stop[13:0];
+    end
+
+    first_is_stop_next = stop_used_next && stop_point <= due_point;
+    first_next = first_is_stop_next ? stop_point[13:3] : due_point[13:3];
+    gap_next = first_is_stop_next ? due_point[13:3] - stop_point[13:3] : stop_point[13:3] - due_point[13:3];
+  end
+
+  always_ff @(posedge clk) begin
+    first <= first_next;
+    gap <= gap_next;
+    first_is_stop <= first_is_stop_next;
+    stop_used <= stop_used_next;
+    grace_length <= 5'((7'(timing.t_rcd) + 7'd7) >> 2) + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      same_bank_seen <= 1'b0;
+    else
+      same_bank_seen <= timing.refresh_same_bank;
+  end
+
+  // steps of eight cycles for the intervals and of four for the grace
+  logic [2:0] prescale;
+  logic step8;
+  logic step4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      prescale <= '0;
+    else
+      prescale <= prescale + 3'd1;
+  end
+
+  assign step8 = prescale == 3'd7;
+  assign step4 = prescale[1:0] == 2'd3;
+
+  // Refresh intervals. A rank counts from its last REF, or from the last RFMab after
+  // initialization. When refresh starts or changes kind, the rank in place p of the order 0, 2, 4,
+  // 6, 1, 3, 5, 7 reaches its first point after (p + 1) / 8 of it, which puts ranks with
+  // neighbouring numbers half an interval apart, so traffic spread over two such ranks finds one of
+  // them free.
+  logic restart;
+  logic [RANKS-1:0][10:0] interval;
+  logic [RANKS-1:0] second_phase;
+  logic [RANKS-1:0] past_first;
+  logic [RANKS-1:0] past_second;
+  logic [RANKS-1:0] past_due;
+  logic [RANKS-1:0] past_stop;
+
+  // A new interval setting restarts the counts, so it holds from the next refresh of every rank.
+  // The restart comes a cycle after the change, once the points hold the new setting.
+  logic setting_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      setting_changed <= 1'b0;
+    else
+      setting_changed <= same_bank_seen != timing.refresh_same_bank || first_next != first || gap_next != gap;
+  end
+
+  assign restart = !running || setting_changed;
+
+  logic [RANKS-1:0][10:0] stagger;
+
+  always_comb begin
+    logic [10:0] eighth;
+    logic [10:0] three;
+    logic [10:0] five;
+    logic [10:0] seven;
+
+    eighth = {3'd0, first[10:3]};
+    three = eighth + {eighth[9:0], 1'b0};
+    five = eighth + {eighth[8:0], 2'b00};
+    seven = {eighth[7:0], 3'b000} - eighth;
+    for (int r = 0; r < RANKS; r++) begin
+      case ({r[0], r[2:1]})
+        3'd0: stagger[r] = eighth;
+        3'd1: stagger[r] = {eighth[9:0], 1'b0};
+        3'd2: stagger[r] = three;
+        3'd3: stagger[r] = {eighth[8:0], 2'b00};
+        3'd4: stagger[r] = five;
+        3'd5: stagger[r] = {three[9:0], 1'b0};
+        3'd6: stagger[r] = seven;
+        default: stagger[r] = first;
+      endcase
+    end
+  end
+
+  for (genvar r = 0; r < RANKS; r++) begin : g_interval
+    always_ff @(posedge clk) begin
+      if (restart || (issue_rank[r] && issue_rfm && rfm_chain[r])) begin
+        interval[r] <= stagger[r];
+        second_phase[r] <= 1'b0;
+        past_first[r] <= 1'b0;
+        past_second[r] <= 1'b0;
+      end else if (issue_rank[r] && (issue_refresh_all || issue_refresh_bank)) begin
+        interval[r] <= first;
+        second_phase[r] <= 1'b0;
+        past_first[r] <= 1'b0;
+        past_second[r] <= 1'b0;
+      end else if (step8 && interval[r] != '0) begin
+        interval[r] <= interval[r] - 11'd1;
+      end else if (step8 && !second_phase[r]) begin
+        interval[r] <= gap;
+        second_phase[r] <= 1'b1;
+        past_first[r] <= 1'b1;
+      end else if (step8) begin
+        past_second[r] <= 1'b1;
+      end
+    end
+
+    assign past_stop[r] = stop_used && (first_is_stop ? past_first[r] : past_second[r]);
+    assign past_due[r] = first_is_stop ? past_second[r] : past_first[r];
+  end
+
+  // Rows opened just before an RFMab falls due are still read or written, or with RAA_IMT at 1 each
+  // ACT would be closed again by the PREab before its column command. The grace runs at least
+  // T_RCD + 4 cycles from the last ACT of the rank, in steps of four, and never past the stop point.
+  logic [RANKS-1:0][4:0] grace;
+  logic [RANKS-1:0][4:0] grace_next;
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      if (issue_rank[r] && issue_activate)
+        grace_next[r] = grace_length;
+      else if (step4 && grace[r] != '0)
+        grace_next[r] = grace[r] - 5'd1;
+      else
+        grace_next[r] = grace[r];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      grace <= '0;
+    else
+      grace <= grace_next;
+  end
 
   // rank state
   typedef struct packed {
@@ -181,7 +320,7 @@ module serpa_refresh
       if (counting)
         next.wait_count = next.wait_count - 10'd1;
 
-      if (slot_tick && slot_rank == 3'(r))
+      if (past_due[r] || (past_stop[r] && next.rfm_due))
         next.refresh_due = 1'b1;
       if (rfm_request_valid && rfm_request_rank == 3'(r))
         next.rfm_due = 1'b1;
@@ -226,7 +365,7 @@ module serpa_refresh
       state_next[r] = next;
       wait_done[r] = done;
       rank_enable[r] = !rst_n || issue_rank[r] || counting
-        || slot_tick || rfm_request_valid || init_end;
+        || past_due[r] || past_stop[r] || rfm_request_valid || init_end;
     end
   end
 
@@ -265,6 +404,7 @@ module serpa_refresh
       logic one_bank;
       logic closed;
       logic precharge_wanted;
+      logic grace_open;
       logic [1:0] busy_bank;
       logic [BANKS-1:0] bank_busy_rank;
       logic [BANKS-1:0] sweep_banks;
@@ -279,15 +419,17 @@ module serpa_refresh
       precharge_wanted = (whole_rank || one_bank) && !closed;
 
       rank_busy_next[r] = next.wait_kind == WAIT_RANK && !wait_done[r];
-      activate_block_next[r] = whole_rank || (one_bank && closed);
+      activate_block_next[r] = whole_rank || (one_bank && closed) || past_stop[r];
+      grace_open = next.rfm_due && grace_next[r] != '0 && !past_stop[r];
 
       // Entries of a due rank are held off until its precharge, or row hits could delay it
-      // without bound. The hold gives way to training, whose PREab waits for bank_busy.
+      // without bound, apart from the grace after an ACT. The hold gives way to training, whose
+      // PREab waits for bank_busy.
       busy_bank = next.next_bank - 2'd1;
       sweep_banks = decrement_pending[r];
       for (int k = 0; k < BANKS; k++)
         bank_busy_rank[k] = (next.wait_kind == WAIT_BANK && !wait_done[r] && busy_bank == 2'(k))
-          || (precharge_wanted && !train_hold[r] && (whole_rank || next.next_bank == 2'(k)))
+          || (precharge_wanted && !train_hold[r] && !grace_open && (whole_rank || next.next_bank == 2'(k)))
           || sweep_banks[k] || (issue_rank[r] && (issue_refresh_all || issue_rfm
           || (issue_refresh_bank && issue.bank == 2'(k))));
       bank_busy_next[r] = bank_busy_rank;
@@ -332,56 +474,63 @@ module serpa_refresh
     end
   end
 
-  // one offer, RFM sequences first, then the lowest rank
+  // one offer, RFM sequences first, then the ranks in turn from the one after the last served
   logic [RANKS-1:0] offer;
+  logic [RANKS-1:0] available;
   logic [RANKS-1:0] urgent;
   logic [RANKS-1:0] candidates;
-  logic [RANKS-1:0] chosen;
+  logic [RANKS-1:0] rotated;
+  logic [2:0] turn;
+  logic [2:0] step;
   logic offer_valid;
   logic [2:0] offer_rank;
   logic [1:0] offer_bank;
-  logic [3:0] offer_code;
   command_t offer_command;
+  command_t [RANKS-1:0] rank_command;
 
+  // The issue record of this cycle has not reached the state yet, so a rank in it offers nothing.
   assign offer = precharge_offer | refresh_offer;
-  assign urgent = offer & rfm_wanted;
-  assign candidates = urgent != '0 ? urgent : offer;
+  assign available = offer & ~issue_rank;
+  assign urgent = available & rfm_wanted;
+  assign candidates = urgent != '0 ? urgent : available;
+  assign rotated = (candidates >> turn) | (candidates << (3'(RANKS) - turn));
+  assign offer_valid = candidates != '0;
 
-  // The choice stays one-hot, and the command of each rank is formed beside it.
   always_comb begin
-    offer_rank = '0;
-    offer_bank = '0;
-    offer_code = '0;
-    for (int r = 0; r < RANKS; r++) begin
-      command_t command;
-
-      if (precharge_offer[r] && rank_sequence[r])
-        command = CMD_PRE_ALL;
-      else if (precharge_offer[r])
-        command = CMD_PRE_SB;
-      else if (rfm_wanted[r])
-        command = CMD_RFM_ALL;
-      else if (bank_sequence[r])
-        command = CMD_REF_SB;
-      else
-        command = CMD_REF_ALL;
-
-      chosen[r] = candidates[r] && (candidates & ((RANKS'(1) << r) - RANKS'(1))) == '0;
-      if (chosen[r]) begin
-        offer_rank = offer_rank | 3'(r);
-        offer_bank = offer_bank | target_bank[r];
-        offer_code = offer_code | command;
-      end
-    end
+    step = '0;
+    for (int r = RANKS - 1; r >= 0; r--)
+      if (rotated[r])
+        step = 3'(r);
+    offer_rank = turn + step;
   end
 
-  // The issue record of this cycle has not reached the state yet, so it withdraws the offer when
-  // it is to the same rank.
-  assign offer_valid = offer != '0 && !(issue.valid && issue.rank == offer_rank);
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      if (precharge_offer[r] && rank_sequence[r])
+        rank_command[r] = CMD_PRE_ALL;
+      else if (precharge_offer[r])
+        rank_command[r] = CMD_PRE_SB;
+      else if (rfm_wanted[r])
+        rank_command[r] = CMD_RFM_ALL;
+      else if (bank_sequence[r])
+        rank_command[r] = CMD_REF_SB;
+      else
+        rank_command[r] = CMD_REF_ALL;
+    end
+    offer_bank = target_bank[offer_rank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      turn <= '0;
+    else if (issue.valid && (issue_precharge_all || issue_precharge_bank || issue_refresh_all
+        || issue_refresh_bank || issue_rfm))
+      turn <= issue.rank + 3'd1;
+  end
 
   always_comb begin
     if (offer_valid)
-      offer_command = command_t'(offer_code);
+      offer_command = rank_command[offer_rank];
     else
       offer_command = CMD_NONE;
   end
