@@ -82,12 +82,7 @@
       "+test=training +seed=11",
       "+test=tracker",
       "+test=turnaround",
-      "+test=backpressure +seed=13",
-      "+test=refresh_bounds +seed=5",
-      "+test=refresh_progress +seed=7",
-      "+test=ring_read_reset +seed=17",
-      "+test=raa_limit +seed=19",
-      "+test=write_spacing"
+      "+test=backpressure +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

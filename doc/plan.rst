@@ -1027,7 +1027,8 @@ in every run. Each run is selected by a plusarg.
        DFI pins, the largest seen), and gives the activity for power.
    * - ``test=bank_group``
      - Commands within one bank group, held to tCCD_L, tCCD_L_WR, tRRD_L and
-       tWTR_L.
+       tWTR_L, also with T_WTR_L and T_CCD_L_WR at 61 and 63 for a request that
+       arrives after the write issued.
    * - ``test=same_address``
      - Back-to-back write and read, read and write, and write and write to one
        address, including the pair one cycle apart.
@@ -1037,12 +1038,20 @@ in every run. Each run is selected by a plusarg.
      - A miss followed by hits to the row it opens, with and without
        auto-precharge.
    * - ``test=refresh``
-     - REF and RFM under full intake, with traffic to other ranks.
+     - REF and RFM under full intake, with traffic to other ranks. Then REFab
+       intervals and RFMab deadlines under full load on one bank index, under
+       RFMs on many banks and at the smallest T_REFI with RFMs; progress of
+       every request with RAA_IMT at 1 and with T_RFM + T_RFC near the top of
+       the supported range; and counts at RAA_MMT or more left from RFM off and
+       from lowered thresholds, with no ACT to such a bank and every request
+       then served.
    * - ``test=core_reset``
      - A core reset alone, in mid-traffic and mid-access, and an access in the
        first cycle after it ends.
    * - ``test=ring_reset``
-     - The same for a ring reset.
+     - The same for a ring reset. Then ring reads met by a core reset while
+       the acknowledge crosses back, each made before the reset with the
+       register's value or refused.
    * - ``test=training``
      - A training sequence on each sub-channel under traffic.
    * - ``test=tracker``
@@ -1051,22 +1060,6 @@ in every run. Each run is selected by a plusarg.
      - The turnaround hold, also while the held rank is in refresh.
    * - ``test=backpressure``
      - Ready low from a full queue and from a nearly full update buffer.
-   * - ``test=refresh_bounds``
-     - REFab intervals and RFMab deadlines under full load on one bank index,
-       under RFMs on many banks, and at the smallest T_REFI with RFMs.
-   * - ``test=refresh_progress``
-     - Progress of every request with RAA_IMT at 1, and with T_RFM + T_RFC
-       near the top of the supported range: the oldest request and the column
-       commands of each sub-channel are held to a bound.
-   * - ``test=ring_read_reset``
-     - Ring reads met by a core reset while the acknowledge crosses back, each
-       made before the reset with the register's value or refused.
-   * - ``test=raa_limit``
-     - Counts at RAA_MMT or more left from RFM off and from lowered
-       thresholds: no ACT to such a bank, and every request then served.
-   * - ``test=write_spacing``
-     - T_WTR_L and T_CCD_L_WR at 61 and 63 for a request that arrives after
-       the write issued.
 
 Two Murphi models are checked before the pick and the bank table are written,
 and ``make model`` runs them. ``model/ordering.m`` checks same-address ordering

@@ -9,18 +9,13 @@ SIM_BENCH := tb/serpa_tb_pkg.sv tb/serpa_tb_driver.sv tb/serpa_tb_dfi_monitor.sv
   tb/serpa_tb_watchdog.sv tb/serpa_tb.sv
 SIM_CASES := $(wildcard tests/cases/*.hex)
 SIM_TESTS := workload bank_group same_address bank_contention miss_then_hit refresh \
-  core_reset ring_reset training tracker turnaround backpressure refresh_bounds refresh_progress \
-  ring_read_reset raa_limit write_spacing
+  core_reset ring_reset training tracker turnaround backpressure
 SIM_SEED_refresh := 3
 SIM_SEED_core_reset := 5
 SIM_SEED_ring_reset := 7
 SIM_SEED_training := 11
 SIM_SEED_backpressure := 13
 SIM_SEED_workload := 1
-SIM_SEED_refresh_bounds := 5
-SIM_SEED_refresh_progress := 7
-SIM_SEED_ring_read_reset := 17
-SIM_SEED_raa_limit := 19
 SIM_PERIOD_NS := $(shell jq -er '.clocks[0].period_ns' design.json)
 
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps \

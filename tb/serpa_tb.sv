@@ -726,6 +726,11 @@ module serpa_tb;
     return pack_request(request);
   endfunction
 
+  // A run that holds several tests starts each one from its own seed, as it would run alone.
+  task automatic reseed(input int value);
+    random_state = 32'h9e37_79b9 ^ value;
+  endtask
+
   function automatic int random_below(input int limit);
     random_state = xorshift(random_state);
     return int'(random_state % limit);
@@ -3147,9 +3152,22 @@ module serpa_tb;
         auto_precharge_sweep();
         activate_pairs();
       end
-      "refresh": test_refresh();
+      "refresh": begin
+        test_refresh();
+        reseed(5);
+        test_refresh_bounds();
+        reseed(7);
+        test_refresh_progress();
+        reseed(19);
+        test_raa_limit();
+      end
       "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "ring_reset": begin
+        test_ring_reset();
+        reseed(17);
+        write_register(REG_BANK_WAIT_LIMIT, 8'h40);
+        test_ring_read_reset();
+      end
       "training": test_training();
       "tracker": test_tracker();
       "turnaround": begin
@@ -3160,7 +3178,10 @@ module serpa_tb;
         test_backpressure();
         test_update_buffer();
       end
-      "bank_group": test_bank_group();
+      "bank_group": begin
+        test_bank_group();
+        test_write_spacing();
+      end
       "refresh_bounds": test_refresh_bounds();
       "refresh_progress": test_refresh_progress();
       "update_buffer": test_update_buffer();
