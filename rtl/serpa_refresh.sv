@@ -530,7 +530,7 @@ module serpa_refresh
 
   always_comb begin
     if (offer_valid)
-      offer_command = rank_command[offer_rank];
+      offer_command = command_t'(rank_command[offer_rank]);
     else
       offer_command = CMD_NONE;
   end

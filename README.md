@@ -14,18 +14,30 @@ own Yosys and OpenROAD Tcl flow driven by make.
 
 ![Second revision, with sub-channel B's DFI bus on the east edge, run r15](runs/r15-eco-final.png)
 
-**Status: release 1.0, commit 3e843d6; both revisions signed off.** Run r18
-(runs/r18-release-1.0.rst) ran `make signoff THREADS=14` on that commit from
-an empty build folder, which applies `signoff run --release` to both
-configurations and compares them with runs/signoff.csv. It gave SIGNOFF PASS
-on `serpa_sch` (29 checks passed) and on `serpa_sch-eco` (30 passed), and
-every own check passed: clock tree, scan shift, SLVT share and layers on both,
-floorplan and four-state on the base, and the second revision's
-changed-instance count and clock-tree comparison against the base.
-signoff/pending is empty. The figures below are r18's, which equal r17's
-exactly, and both hand-off sets were built by r18.
+**Status: the current RTL is not yet laid out or signed off.** Release 1.0,
+commit 3e843d6, is the last revision signed off: run r18
+(runs/r18-release-1.0.rst) ran `make signoff THREADS=14` on it from an empty
+build folder and gave SIGNOFF PASS on `serpa_sch` (29 checks) and on
+`serpa_sch-eco` (30), with every own check passing. The figures in the table
+below are r18's, of that commit.
 
-Open, and not blocking the release:
+Since then the RTL has mended five faults seen at the ports, each with a bench
+test that failed before its mend: a ring read met by a core reset was answered
+"done" with data 0; ACTs went to banks at RAA_MMT or more after RFM_ENABLE was
+set or a threshold lowered; T_WTR_L and T_CCD_L_WR above 60 were not kept for a
+request that arrived after the write (the command window is now 59 deep); REFab
+intervals and RFMab deadlines were missed under load; and refresh and RFM could
+stop a sub-channel's column commands for good. The refresh unit now counts each
+rank's interval from its own refresh (doc/plan.rst, Refresh and training). All
+twelve bench runs pass on it. Run r19 (runs/r19-mended-rtl-placement.rst)
+synthesized and placed it: 108,094 synthesized cells without buffers and ties,
+within the 110,000 limit, but the outline that 52% utilization gives is larger
+than the die goal of 35,600 um2, which the next layout must meet or list. Both
+revisions must be laid out and signed off again, with the second revision's
+script rerun on the new base database; the ECO scripts in eco/ are unchanged
+and ran at commit 3e843d6 for release 1.0.
+
+Open items of release 1.0:
 
 - The hand-off Liberty views hold one table an arc with no OCV, so they are
   optimistic for hold across the block's pins (outputs by up to 74 ps at SS,
