@@ -174,3 +174,12 @@ stages that measure them exist.
      - 0 (sign-off `routing` and `drc`)
      - 115,772 (placed)
      - 16,789 (cells)
+   * - r19
+     - mended RTL (commit 91b6276) to the clock tree; die 257.5 x 143.1 um (36,844 um2, over the 35,600 goal); global route cut off
+     - -23.3 (after CTS repair)
+     - -0.9
+     - 14.5 (SS), 9.8 (FF), after CTS repair
+     -
+     -
+     - 107,736 (synthesized, without buffers and ties)
+     - 16,390 (synthesized cells)

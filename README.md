@@ -30,9 +30,11 @@ intervals and RFMab deadlines were missed under load; and refresh and RFM could
 stop a sub-channel's column commands for good. The refresh unit now counts each
 rank's interval from its own refresh (doc/plan.rst, Refresh and training). All
 twelve bench runs pass on it. Run r19 (runs/r19-mended-rtl-placement.rst)
-synthesized and placed it: 108,094 synthesized cells without buffers and ties,
-within the 110,000 limit, but the outline that 52% utilization gives is larger
-than the die goal of 35,600 um2, which the next layout must meet or list. Both
+took it through the clock tree: 107,736 synthesized cells without buffers and
+ties, within the 110,000 limit, but a die of 36,844 um2 at 52% utilization,
+over the goal of 35,600 um2, and a clock tree over 350 ps of insertion and 80
+ps of skew by the tree builder's estimate, with setup 23 ps short after its
+repair. These are the next layout's work. Both
 revisions must be laid out and signed off again, with the second revision's
 script rerun on the new base database; the ECO scripts in eco/ are unchanged
 and ran at commit 3e843d6 for release 1.0.
@@ -108,7 +110,7 @@ The test command, which CI runs through `.ci/run`, is `bash .ci/run`: it runs
 `signoff run signoff/serpa_sch.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with scan stitching (`make place`), the floorplan
 check (`make check-floorplan`) and `signoff run --early` on the placed database
-(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. Open items stand in signoff/pending, each with its
+(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. On the mended RTL the function checks alone took 20 minutes with eight jobs (run r19), with the bench's twelve runs now 61 s in all. Open items stand in signoff/pending, each with its
 figure; rows without a colon are the project's own checks.
 
 ## Documents
