@@ -326,6 +326,50 @@ Findings
        refresh) and 1568 (same-bank refresh) and the first refresh of every
        rank checked against its last RFMab, and the same run with
        ``+reset_rfm=1023`` seen to fail
+   * - DR-26
+     - high
+     - Refresh with per-rank intervals, at the edge of the supported range:
+       T_REFI 600, T_RFC 320, T_RFM 320, RAA_IMT 1, RAA_MMT 3, all-bank
+       refresh with RFM and row misses. The stop point (600 + 48 - 320 = 328)
+       leaves about 8 cycles after T_RFC for ACTs. An ACT at REF + 320 makes
+       an RFMab due after the stop, where the grace no longer applies, so the
+       PREab closes the row before its read and the pattern repeats every 680
+       cycles. A read stayed pending for 49,000 cycles.
+     - Open. Let an ACT through only when its grace and the RFMab that it can
+       cause both fit before the refresh deadline, or narrow the range by
+       the grace (T_RFM + R at most P + 40 - (T_RCD + 12)).
+     - no bench case yet
+   * - DR-27
+     - high
+     - T_REFI 600, T_RFC 120, T_RFM 20, row misses over 64 banks on both
+       sub-channels. Rank 5 of A: REFab at 5728, RFMabs to 6336, the last
+       held 69 cycles by ``raa_pending`` while its sweep waited behind
+       others. The next REFab came at 6472, 744 cycles after the last against
+       728. The stop point budgets the PREab, tRP and two offers, but not the
+       sweep that the REF waits for (up to about 90 cycles, and 32 more for
+       each sweep queued ahead).
+     - Open. Let a due REF go ahead of the sweep, or move the stop and due
+       points earlier by the sweep bound.
+     - no bench case yet
+   * - DR-28
+     - medium
+     - CTRL written from 0x01 to 0x03 at reset values: the stop point moves,
+       every rank's interval restarts staggered, and with counts left at 32
+       and RAA_IMT 8 four RFMabs follow. Rank 1 of A went 4,011 cycles
+       between REFabs against 3,248. The interface exempts only writes that
+       set REFRESH_ENABLE or change REFRESH_SAME_BANK, and the bench's checker
+       relaxes its deadline on any CTRL write, which hides the miss.
+     - Open. Restart only when the refresh period or kind changes, or name
+       the other writes in the interface's rule and make the checker match.
+     - no bench case yet
+   * - DR-29
+     - medium
+     - The plan and interface gave the due point as 64 cycles and the RFM stop
+       as P + 56 - tRFM, against 72 and P + 48 - tRFM in the RTL, and did not
+       say that the points are counted in steps of eight cycles.
+     - Both documents give 72, P + 48 - tRFM and the step, and the window at
+       the edge of the range as 2 to 16 cycles.
+     - this table
 
 The review also recomputed these parts of the plan and found them sound: the
 256 banks in four 64-word RAMs of 28 bits, the 46-bit payload and 21-bit tracker
@@ -338,4 +382,6 @@ A later change to the architecture is reviewed in the same way, and its findings
 are added to this table. DR-15 to DR-20 come from a second review of the plan.
 Their cases were worked through the RTL as it stood, which already held for
 DR-16, for DR-19 except for a write made after a short reset, and for
-DR-15 except for the write-to-write spacing.
+DR-15 except for the write-to-write spacing. DR-26 to DR-29 come from a review
+of the per-rank refresh intervals and the bounded sweeps, worked on the RTL as
+it stands, with a bench of the reviewer's own.

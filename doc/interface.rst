@@ -900,12 +900,14 @@ The refresh limits keep the refresh interval of "Bank table and refresh"
 when an RFMab meets a refresh. An RFMab holds its rank for T_RFM, and the
 DRAM timing rules put R between a refresh and the PREab or RFMab after it,
 so a refresh that has an RFMab before it comes at least R + T_RFM after the
-previous refresh. A rank therefore stops taking ACTs P + 56 - T_RFM cycles
+previous refresh. A rank therefore stops taking ACTs P + 48 - T_RFM cycles
 after its last refresh, when an RFMab that its earlier ACTs still call for
 could no longer be followed by the refresh in time, and any RFMab owed from
 then on is followed by the refresh at once. Its open rows are still read and
-written until the refresh falls due. At the edge of the range a rank thus
-takes new ACTs for 16 cycles after R in each interval. For example, with
+written until the refresh falls due. The block counts these points in steps
+of eight cycles, so the stop comes up to 8 cycles either side of that figure,
+and at the edge of the range a rank takes new ACTs for only 2 to 16 cycles
+after R in each interval. For example, with
 REFRESH_SAME_BANK set and T_REFI at 520, T_RFM may be 105 with T_RFCSB at 65,
 or 66 with T_RFCSB at its reset value. T_RFM at 236 is outside the range,
 and no schedule could keep the interval there, because T_RFCSB + T_RFM is 340

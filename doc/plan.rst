@@ -385,17 +385,18 @@ buffer. The busy timers then keep the pick away from the rank, or from bank k of
 every bank group, until tRFC, tRFM or tRFCsb has passed.
 
 Each rank counts the cycles since its own last refresh, and the refresh falls
-due 64 cycles before the interval (tREFI, or tREFI / 4 for same-bank refresh)
-runs out, which leaves room for the PREab and tRP. With all-bank refresh the
-rank's ACTs stop 16 cycles earlier, so that the rows opened last are still
-read before the PREab. An RFMab that meets a refresh pushes it back by tRFM
+due 72 cycles before the interval (tREFI, or tREFI / 4 for same-bank refresh)
+runs out, which leaves room for the PREab, tRP and the count's step of eight
+cycles. With all-bank refresh the rank's ACTs stop 16 cycles earlier, so that
+the rows opened last are still read before the PREab. An RFMab that meets a refresh pushes it back by tRFM
 and its own PREab, so with refresh management on a rank also stops taking ACTs
-once an RFMab could no longer be followed by the refresh in time (P + 56 -
+once an RFMab could no longer be followed by the refresh in time (P + 48 -
 tRFM cycles after the last refresh), and a refresh then follows any RFMab owed
 after that point. Counting from each rank's own refresh, rather than from one
 timer for all ranks, keeps a late refresh from eating into the next interval,
 which matters at the edge of the supported range where only a few cycles
-after tRFC are left for ACTs. When refresh starts, the ranks' counts are set an
+after tRFC are left for ACTs. When refresh starts or an interval setting
+changes, the ranks' counts are set an
 eighth of the due point apart, in the order 0, 2, 4, 6, 1, 3, 5, 7, so that
 neighbouring ranks are refreshed half an interval apart.
 

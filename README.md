@@ -34,7 +34,12 @@ took it through the clock tree: 107,736 synthesized cells without buffers and
 ties, within the 110,000 limit, but a die of 36,844 um2 at 52% utilization,
 over the goal of 35,600 um2, and a clock tree over 350 ps of insertion and 80
 ps of skew by the tree builder's estimate, with setup 23 ps short after its
-repair. These are the next layout's work. Both
+repair. These are the next layout's work.
+A review of the new refresh scheme found three faults that are not mended yet
+(doc/design_review.rst, DR-26 to DR-28): at the edge of the supported range
+with RAA_IMT at 1 a request can wait for good, a refresh that waits for an
+RFMab's sweep can miss its interval, and setting RFM_ENABLE restarts the
+intervals late. Mutants 10, 22, 30, 94, 95 and 105 survive on this RTL. Both
 revisions must be laid out and signed off again, with the second revision's
 script rerun on the new base database; the ECO scripts in eco/ are unchanged
 and ran at commit 3e843d6 for release 1.0.
