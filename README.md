@@ -115,7 +115,7 @@ The test command, which CI runs through `.ci/run`, is `bash .ci/run`: it runs
 `signoff run signoff/serpa_sch.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with scan stitching (`make place`), the floorplan
 check (`make check-floorplan`) and `signoff run --early` on the placed database
-(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. On the mended RTL the function checks alone took 20 minutes with eight jobs (run r19), with the bench's twelve runs now 61 s in all. Open items stand in signoff/pending, each with its
+(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. On the mended RTL the function checks alone took 20 minutes with eight jobs (run r19), with the bench's twelve runs now 61 s in all, and `bash .ci/run` on a fresh clone of b421d25 with an empty home folder took 21.3 minutes, all four groups passing. Open items stand in signoff/pending, each with its
 figure; rows without a colon are the project's own checks.
 
 ## Documents
