@@ -443,8 +443,12 @@ Where requests meet on one resource, the outcome is:
        with its own tag, in issue order
    * - a request and a refresh or RFMab of its rank
      - the refresh or RFMab goes first once due, and the request waits for
-       T_RFC or T_RFM. Column commands to the rank can still go ahead of an
-       RFMab until T_RCD + 4 cycles after the rank's last ACT
+       T_RFC or T_RFM. Column commands to the rank can still go ahead of the
+       PREab of a REFab or RFMab until T_RCD + 4 cycles after the rank's last
+       ACT
+   * - a refresh and an RFMab of one rank
+     - the refresh goes first once due, and the RFMab follows it (see "Bank
+       table and refresh")
    * - a request and training of its rank
      - the request waits until the training hold ends
    * - sub-channel A and sub-channel B
@@ -523,6 +527,13 @@ its rank by RAA_REF_DEC. A count never goes below 0. With RFM_ENABLE set:
   (this happens after a core reset, when the counts start at RAA_MMT),
 * no ACT is issued to a bank whose count is RAA_MMT or more.
 
+A refresh of the rank that issues before the RFMab is due goes first. The
+RFMab then comes within R + 128 cycles of that refresh instead, where R is
+T_RFC for a REFab and T_RFCSB for a REFsb. For example, with T_RFC at 120 an
+ACT that reaches RAA_IMT in the cycle the rank's refresh falls due can be
+followed by the REFab about 30 cycles later and by the RFMab within 248
+cycles of the REFab.
+
 With RFM_ENABLE clear the counts are kept and none of these rules applies,
 but RFMabs already owed still go out.
 
@@ -538,8 +549,9 @@ REFRESH_SAME_BANK set, every rank gets REFsb for bank 0, 1, 2 and 3 of every
 bank group in turn, each preceded by a PREsb of the same bank, at intervals
 of at most T_REFI / 4 + 128 cycles. While a rank is held for training its
 refresh and RFM wait, and both bounds start again when the hold ends.
-After REFRESH_ENABLE is set or REFRESH_SAME_BANK changes, the first refresh of
-each rank comes within twice the interval bound of that write. Clearing
+After REFRESH_ENABLE is set, REFRESH_SAME_BANK changes or T_REFI changes, the
+first refresh of each rank comes within twice the interval bound of that
+write. A write of RFM_ENABLE or T_RFM keeps the intervals running. Clearing
 REFRESH_ENABLE holds a due refresh until the bit is set again.
 
 After a core reset, the first interval of a rank starts at the end of
@@ -560,8 +572,9 @@ from there, but not from the end of initialization.
 
 The block can have up to four buffered bank-table updates per bank RAM. While
 updates wait to be written back, ``req_X_ready`` can drop for a few cycles at
-a time, and while a refresh or RFMab is swept into the bank table ACTs can be
-held for tens of cycles. A write of CTRL, RAA_IMT or RAA_MMT that changes
+a time, and while a refresh or RFMab is swept into the bank table ACTs can be held for tens
+of cycles. A refresh does not wait for the sweep of the rank's
+last RFMab, and its own decrement follows that sweep. A write of CTRL, RAA_IMT or RAA_MMT that changes
 RFM_ENABLE or a threshold holds each rank's ACTs until every count of the rank
 has been compared with the new values, which takes up to about 130 cycles. No update is ever lost, whatever
 the mix of ACTs, PREs, precharge-alls and refreshes, so the bank state rules
@@ -897,21 +910,22 @@ P / 2 + 40, and T_RFM + R is at most P + 40. Other settings are not
 supported.
 
 The refresh limits keep the refresh interval of "Bank table and refresh"
-when an RFMab meets a refresh. An RFMab holds its rank for T_RFM, and the
-DRAM timing rules put R between a refresh and the PREab or RFMab after it,
-so a refresh that has an RFMab before it comes at least R + T_RFM after the
-previous refresh. A rank therefore stops taking ACTs P + 48 - T_RFM cycles
-after its last refresh, when an RFMab that its earlier ACTs still call for
-could no longer be followed by the refresh in time, and any RFMab owed from
-then on is followed by the refresh at once. Its open rows are still read and
-written until the refresh falls due. The block counts these points in steps
-of eight cycles, so the stop comes up to 8 cycles either side of that figure,
-and at the edge of the range a rank takes new ACTs for only 2 to 16 cycles
-after R in each interval. For example, with
-REFRESH_SAME_BANK set and T_REFI at 520, T_RFM may be 105 with T_RFCSB at 65,
-or 66 with T_RFCSB at its reset value. T_RFM at 236 is outside the range,
-and no schedule could keep the interval there, because T_RFCSB + T_RFM is 340
-cycles against an interval of 258.
+when an RFMab meets a refresh. A refresh that is due goes ahead of an RFMab
+that its rank owes, so only an RFMab issued before the refresh falls due can
+delay it, by holding the rank for T_RFM. A rank therefore takes no new RFMab
+from P + 96 - T_RFM cycles after its last refresh, and an RFMab owed from
+then on makes the refresh due at once. That point lies T_RFM - 168 cycles
+before the due point of 72 cycles before the interval ends, and matters only
+when T_RFM is over 168. ACTs are not stopped by it. The DRAM timing rules put
+R between a refresh and the next PREab, so at the edge of the range a rank
+can take a refresh, an RFMab and one ACT in each interval, and the ACT's
+column command can still go ahead of the PREab, as "Order between requests"
+describes. The block counts these points in steps of eight cycles, so each
+comes up to 16 cycles earlier than the figure. For example, with REFRESH_SAME_BANK set and
+T_REFI at 520, T_RFM may be 105 with T_RFCSB at 65, or 66 with T_RFCSB at its
+reset value. T_RFM at 236 is outside the range, and no schedule could keep
+the interval there, because T_RFCSB + T_RFM is 340 cycles against an interval
+of 258.
 
 Resets
 ------

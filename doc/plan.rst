@@ -387,25 +387,30 @@ every bank group, until tRFC, tRFM or tRFCsb has passed.
 Each rank counts the cycles since its own last refresh, and the refresh falls
 due 72 cycles before the interval (tREFI, or tREFI / 4 for same-bank refresh)
 runs out, which leaves room for the PREab, tRP and the count's step of eight
-cycles. With all-bank refresh the rank's ACTs stop 16 cycles earlier, so that
-the rows opened last are still read before the PREab. An RFMab that meets a refresh pushes it back by tRFM
-and its own PREab, so with refresh management on a rank also stops taking ACTs
-once an RFMab could no longer be followed by the refresh in time (P + 48 -
-tRFM cycles after the last refresh), and a refresh then follows any RFMab owed
-after that point. Counting from each rank's own refresh, rather than from one
-timer for all ranks, keeps a late refresh from eating into the next interval,
-which matters at the edge of the supported range where only a few cycles
-after tRFC are left for ACTs. When refresh starts or an interval setting
-changes, the ranks' counts are set an
-eighth of the due point apart, in the order 0, 2, 4, 6, 1, 3, 5, 7, so that
-neighbouring ranks are refreshed half an interval apart.
+cycles. A due refresh goes ahead of an RFMab that the rank owes, and the RFMab
+follows it after tRFC. Only an RFMab already issued can then push the refresh
+back, by tRFM, so a rank takes no new RFMab from P + 96 - tRFM cycles after its
+last refresh, and an RFMab owed from then on makes the refresh due at once. A
+refresh does not wait for the bank table to sweep the decrement of an earlier
+RFMab either. The bank table keeps the refresh's decrement until that sweep
+is done and holds the rank's ACTs meanwhile. Counting from each rank's own
+refresh, rather than from one timer for all ranks, keeps a late refresh from
+eating into the next interval, which matters at the edge of the supported
+range where only a few cycles after tRFC are left for ACTs. When refresh
+starts or its kind or period changes, the ranks' counts are set an eighth of
+the due point apart, in the order 0, 2, 4, 6, 1, 3, 5, 7, so that
+neighbouring ranks are refreshed half an interval apart. A new tRFM or
+RFM_ENABLE moves only the RFMab point, which is compared with the running
+count, so the intervals go on.
 
 A due rank's entries are held until its REF or RFMab, or row hits could delay
 it without bound. An RFMab can fall due right after the ACT that raised the
 count, and with RAA_IMT at 1 every ACT does that. So for tRCD + 4 cycles after
-a rank's last ACT its column commands still go, which lets the request that
-opened the row finish before the PREab closes it. The PREab, REF and RFMab
-offers of the eight ranks are taken in turn, after any RFM sequence.
+a rank's last ACT its column commands still go ahead of a PREab for a REFab or
+RFMab, which lets the request that opened the row finish before the PREab
+closes it. ACTs to the rank stop while the PREab is wanted, so the grace is
+not renewed. The PREab, REF and RFMab offers of the eight ranks are taken in
+turn, ranks owing an RFMab first.
 
 ``serpa_train`` sequences the data buffers' training modes. While a rank is
 being trained, the pick holds its queued commands, and the training unit passes

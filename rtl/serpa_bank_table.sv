@@ -3,7 +3,7 @@
 // {rank, group}. ACTs reach the RAMs through a four-word update buffer per RAM, written back by a
 // read and a write in cycles without a lookup of that RAM, and the C2 lookup takes the row from the
 // buffer when it holds the word. A REF or RFM marks its banks for a sweep that brings their eight
-// words through the same buffer, and raa_pending and decrement_pending hold the rank's next refresh
+// words through the same buffer, and raa_pending and decrement_pending hold the rank's next RFM
 // and its ACTs until the sweep has taken them, so a decrement never meets a buffered word. When
 // RFM_ENABLE, RAA_IMT or RAA_MMT changes, a scan reads every count back and compares it again,
 // with ACTs held from each rank until its words have been read.
@@ -253,6 +253,65 @@ module serpa_bank_table
 
   assign scan_wanted = scan_active ? ~scan_done : '0;
 
+  // Owed refresh decrements. A refresh may issue while its rank still has words buffered or a
+  // sweep of an earlier RFMab pending, so that the sweep never delays the refresh. Its decrement
+  // then waits here, with the rank's ACTs held, and its sweep starts once the rank has no word
+  // left in any buffer. Until then the counts are higher than the DRAM's, which is safe.
+  logic [RANKS-1:0][BANKS-1:0] owed;
+  logic [RANKS-1:0][BANKS-1:0] owed_next;
+  logic [RANKS-1:0] owed_start;
+  logic [BANKS-1:0][RANKS-1:0] sweep_start;
+  logic issue_owed;
+
+  always_comb begin
+    logic [RANKS-1:0] rank_loaded;
+    logic [BANKS-1:0] issue_banks;
+
+    rank_loaded = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      rank_loaded = rank_loaded | sweep_pending[k];
+      for (int e = 0; e < WORDS; e++)
+        if (buffer[k][e].valid)
+          rank_loaded[buffer[k][e].rank] = 1'b1;
+    end
+
+    owed_next = owed;
+    sweep_start = '0;
+    for (int r = 0; r < RANKS; r++) begin
+      owed_start[r] = owed[r] != '0 && !rank_loaded[r];
+      if (owed_start[r]) begin
+        for (int k = 0; k < BANKS; k++)
+          sweep_start[k][r] = owed[r][k];
+        owed_next[r] = '0;
+      end
+    end
+
+    for (int k = 0; k < BANKS; k++)
+      issue_banks[k] = issue_decrement_rank || (issue_decrement_bank && issue.bank == 2'(k));
+    issue_owed = !issue_rfm && (rank_loaded[issue.rank] || owed[issue.rank] != '0);
+    if (issue_owed)
+      owed_next[issue.rank] = owed_next[issue.rank] | issue_banks;
+    else
+      for (int k = 0; k < BANKS; k++)
+        if (issue_banks[k])
+          sweep_start[k][issue.rank] = 1'b1;
+
+    if (flush)
+      owed_next = '0;
+  end
+
+  logic owed_clk;
+
+  serpa_clock_gate u_owed_gate (
+    .clk(clk),
+    .enable(flush || issue_decrement_rank || issue_decrement_bank || owed != '0),
+    .scan_en(scan_en),
+    .gated_clk(owed_clk)
+  );
+
+  always_ff @(posedge owed_clk)
+    owed <= owed_next;
+
   // ACT to a buffered word, found in all four RAMs at once. The row is taken in this cycle, for
   // the lookup, and the count is raised in the next one by an incrementer that serves every word,
   // because at most one word matches.
@@ -495,8 +554,7 @@ module serpa_bank_table
         sweeping_next[k] = 1'b0;
         pending[sweep_rank[k]] = 1'b0;
       end
-      if (decrement_here)
-        pending[issue.rank] = 1'b1;
+      pending = pending | sweep_start[k];
       if (flush) begin
         pending = '0;
         sweeping_next[k] = 1'b0;
@@ -608,8 +666,7 @@ module serpa_bank_table
 
   serpa_clock_gate u_sweep_gate (
     .clk(clk),
-    .enable(flush || issue_decrement_rank || issue_decrement_bank || sweeping != '0
-      || sweep_pending != '0),
+    .enable(flush || sweep_start != '0 || sweeping != '0 || sweep_pending != '0),
     .scan_en(scan_en),
     .gated_clk(sweep_clk)
   );
@@ -646,16 +703,21 @@ module serpa_bank_table
 
   serpa_clock_gate u_decrement_kind_gate (
     .clk(clk),
-    .enable(flush || issue_decrement_rank || issue_decrement_bank),
+    .enable(flush || issue_decrement_rank || issue_decrement_bank || owed_start != '0),
     .scan_en(scan_en),
     .gated_clk(decrement_kind_clk)
   );
 
   always_ff @(posedge decrement_kind_clk) begin
-    if (flush)
+    if (flush) begin
       decrement_imt <= '0;
-    else
-      decrement_imt[issue.rank] <= issue_rfm;
+    end else begin
+      for (int r = 0; r < RANKS; r++)
+        if (owed_start[r])
+          decrement_imt[r] <= 1'b0;
+      if ((issue_decrement_rank || issue_decrement_bank) && !issue_owed)
+        decrement_imt[issue.rank] <= issue_rfm;
+    end
   end
 
   // Threshold scan. A count is otherwise compared only when it changes, so a new RAA_IMT or
@@ -821,19 +883,17 @@ module serpa_bank_table
       update_t [WORDS-1:0] words;
       logic [WORDS-1:0] hits;
       logic activate_here;
-      logic decrement_here;
       logic allocated;
       logic freed;
       logic tight;
 
       words = buffer[k];
       activate_here = issue_activate && issue.bank == 2'(k);
-      decrement_here = issue_decrement_rank || (issue_decrement_bank && issue.bank == 2'(k));
       raa_pending_next = raa_pending_next | sweep_pending[k];
       for (int e = 0; e < WORDS; e++)
         if (words[e].valid)
           raa_pending_next[words[e].rank] = 1'b1;
-      sweeps_due[k] = sweep_pending[k] | (decrement_here ? RANKS'(1) << issue.rank : '0);
+      sweeps_due[k] = sweep_pending[k] | sweep_start[k];
 
       // The hold is decided for the next cycle and must leave room for the ACTs granted in this
       // cycle and the next, so it rises with one free word left. The room is compared for each
@@ -854,6 +914,9 @@ module serpa_bank_table
     end
     if (issue_activate || issue_decrement_rank || issue_decrement_bank)
       raa_pending_next[issue.rank] = 1'b1;
+    for (int r = 0; r < RANKS; r++)
+      if (owed_next[r] != '0)
+        raa_pending_next[r] = 1'b1;
   end
 
   always_comb begin
@@ -866,7 +929,7 @@ module serpa_bank_table
         pending = sweeps_due[k];
         banks[k] = pending[r];
       end
-      decrement_pending_next[r] = banks;
+      decrement_pending_next[r] = banks | owed_next[r];
     end
   end
 

@@ -1,10 +1,10 @@
 // Refresh and refresh management of the eight ranks of one sub-channel. Each rank counts the
-// cycles since its last refresh and falls due 128 cycles before the interval ends, and the bank
+// cycles since its last refresh and falls due 72 cycles before the interval ends, and the bank
 // table asks for an RFMab when an ACT count reaches RAA_IMT. A due rank gets a PREab (a PREsb for
-// a same-bank refresh) and, once T_RP has passed, its REF or RFM, with RFM sequences offered first
-// and the ranks taken in turn. The rank or bank then reports busy for T_RFC, T_RFM or T_RFCSB, and
-// while the bank table sweeps the decrement into its buffers. After initialization every rank gets
-// RFMs back to back until its counts, which restart at RAA_MMT, are below RAA_IMT.
+// a same-bank refresh) and, once T_RP has passed, its REF or RFM. A due refresh goes ahead of an
+// owed RFMab, ranks owing an RFMab are offered first, and the ranks are taken in turn. The rank or
+// bank then reports busy for T_RFC, T_RFM or T_RFCSB. After initialization every rank gets RFMs
+// back to back until its counts, which restart at RAA_MMT, are below RAA_IMT.
 module serpa_refresh
   import serpa_pkg::*;
 (
@@ -42,16 +42,13 @@ module serpa_refresh
     WAIT_BANK = 2'd2
   } wait_kind_t;
 
-  // A refresh falls due 72 cycles before the interval ends, which covers its PREab, T_RP and the
-  // step of the interval count. An RFMab that meets a refresh pushes it back by up to T_RFM + 80
-  // more cycles, for its PREab, T_RP, two offers and the step. So with RFM enabled a rank stops
-  // taking ACTs once an RFMab from then on could no longer keep its interval, and a refresh follows
-  // at once any RFMab owed after that point. With all-bank refresh ACTs also stop 16 cycles before
-  // the due point, so that the rows opened last are still read.
+  // A refresh falls due 72 cycles before the interval ends, which covers its PREab after the
+  // grace, T_RP and the step of the interval count. A refresh that meets an RFMab waits for its
+  // T_RFM, so a rank takes no new RFMab from T_RFM + 32 cycles before the interval's end plus 128,
+  // and an RFMab owed from then on follows the refresh instead. That point lies T_RFM - 168 cycles
+  // before the due point whatever the interval, so only the due point depends on T_REFI.
   localparam logic [13:0] DUE_LEAD = 14'd72;
-  localparam logic [13:0] RFM_LEAD = 14'd80;
-  localparam logic [13:0] ACTIVATE_LEAD = 14'd16;
-  localparam logic [13:0] INTERVAL_SLACK = 14'd128;
+  localparam logic [9:0] RFM_LEAD = 10'd168;
 
   // issue record, by rank
   logic [RANKS-1:0] issue_rank;
@@ -76,56 +73,27 @@ module serpa_refresh
   assign issue_activate = issue.command == CMD_ACT;
   assign issue_spends = issue_refresh_all || issue_refresh_bank || issue.command == CMD_MRW;
 
-  // Interval points, in steps of eight cycles. Each rank counts down to the earlier of its stop
-  // and due points and then over the gap to the later one. The points change only with the
-  // registers, so they are registered.
+  // Interval points, in steps of eight cycles, registered as they change only with the registers
   logic running;
   logic [13:0] refresh_period;
-  logic [10:0] first_next;
-  logic [10:0] gap_next;
-  logic first_is_stop_next;
-  logic stop_used_next;
+  logic [13:0] due_point;
+  logic [9:0] rfm_lead_cycles;
   logic [10:0] first;
-  logic [10:0] gap;
-  logic first_is_stop;
-  logic stop_used;
+  logic [6:0] rfm_lead;
   logic [4:0] grace_length;
   logic same_bank_seen;
 
   assign running = enable && timing.refresh_enable;
 
   always_comb begin
-    logic [13:0] due_point;
-    logic [13:0] stop_point;
-    logic [15:0] rfm_stop;
-
     refresh_period = timing.refresh_same_bank ? {2'd0, timing.t_refi[13:2]} : timing.t_refi;
     due_point = refresh_period > DUE_LEAD ? refresh_period - DUE_LEAD : '0;
-    stop_used_next = !timing.refresh_same_bank || timing.rfm_enable;
-    if (timing.refresh_same_bank)
-      stop_point = '1;
-    else if (due_point > ACTIVATE_LEAD)
-      stop_point = due_point - ACTIVATE_LEAD;
-    else
-      stop_point = '0;
-    rfm_stop = {2'b00, refresh_period} + 16'(INTERVAL_SLACK) - 16'(timing.t_rfm) - 16'(RFM_LEAD);
-    if (timing.rfm_enable) begin
-      if (rfm_stop[15])
-        stop_point = '0;
-      else if (rfm_stop < 16'(stop_point))
-        stop_point = rfm_stop[13:0];
-    end
-
-    first_is_stop_next = stop_used_next && stop_point <= due_point;
-    first_next = first_is_stop_next ? stop_point[13:3] : due_point[13:3];
-    gap_next = first_is_stop_next ? due_point[13:3] - stop_point[13:3] : stop_point[13:3] - due_point[13:3];
+    rfm_lead_cycles = timing.t_rfm > RFM_LEAD ? timing.t_rfm - RFM_LEAD + 10'd7 : '0;
   end
 
   always_ff @(posedge clk) begin
-    first <= first_next;
-    gap <= gap_next;
-    first_is_stop <= first_is_stop_next;
-    stop_used <= stop_used_next;
+    first <= due_point[13:3];
+    rfm_lead <= rfm_lead_cycles[9:3];
     grace_length <= 5'((7'(timing.t_rcd) + 7'd7) >> 2) + 5'd1;
   end
 
@@ -152,27 +120,24 @@ module serpa_refresh
   assign step4 = prescale[1:0] == 2'd3;
 
   // Refresh intervals. A rank counts from its last REF, or from the last RFMab after
-  // initialization. When refresh starts or changes kind, the rank in place p of the order 0, 2, 4,
-  // 6, 1, 3, 5, 7 reaches its first point after (p + 1) / 8 of it, which puts ranks with
-  // neighbouring numbers half an interval apart, so traffic spread over two such ranks finds one of
-  // them free.
+  // initialization. When refresh starts, changes kind or gets a new period, the rank in place p of
+  // the order 0, 2, 4, 6, 1, 3, 5, 7 reaches its due point after (p + 1) / 8 of the interval, which
+  // puts ranks with neighbouring numbers half an interval apart, so traffic spread over two such
+  // ranks finds one of them free. A new T_RFM or RFM_ENABLE moves only the RFM stop, which is
+  // compared with the count as it runs, so it needs no restart.
   logic restart;
   logic [RANKS-1:0][10:0] interval;
-  logic [RANKS-1:0] second_phase;
-  logic [RANKS-1:0] past_first;
-  logic [RANKS-1:0] past_second;
   logic [RANKS-1:0] past_due;
   logic [RANKS-1:0] past_stop;
 
-  // A new interval setting restarts the counts, so it holds from the next refresh of every rank.
-  // The restart comes a cycle after the change, once the points hold the new setting.
+  // The restart comes a cycle after the change, once the due point holds the new setting.
   logic setting_changed;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       setting_changed <= 1'b0;
     else
-      setting_changed <= same_bank_seen != timing.refresh_same_bank || first_next != first || gap_next != gap;
+      setting_changed <= same_bank_seen != timing.refresh_same_bank || due_point[13:3] != first;
   end
 
   assign restart = !running || setting_changed;
@@ -205,34 +170,22 @@ module serpa_refresh
 
   for (genvar r = 0; r < RANKS; r++) begin : g_interval
     always_ff @(posedge clk) begin
-      if (restart || (issue_rank[r] && issue_rfm && rfm_chain[r])) begin
+      if (restart || (issue_rank[r] && issue_rfm && rfm_chain[r]))
         interval[r] <= stagger[r];
-        second_phase[r] <= 1'b0;
-        past_first[r] <= 1'b0;
-        past_second[r] <= 1'b0;
-      end else if (issue_rank[r] && (issue_refresh_all || issue_refresh_bank)) begin
+      else if (issue_rank[r] && (issue_refresh_all || issue_refresh_bank))
         interval[r] <= first;
-        second_phase[r] <= 1'b0;
-        past_first[r] <= 1'b0;
-        past_second[r] <= 1'b0;
-      end else if (step8 && interval[r] != '0) begin
+      else if (step8 && interval[r] != '0)
         interval[r] <= interval[r] - 11'd1;
-      end else if (step8 && !second_phase[r]) begin
-        interval[r] <= gap;
-        second_phase[r] <= 1'b1;
-        past_first[r] <= 1'b1;
-      end else if (step8) begin
-        past_second[r] <= 1'b1;
-      end
     end
 
-    assign past_stop[r] = stop_used && (first_is_stop ? past_first[r] : past_second[r]);
-    assign past_due[r] = first_is_stop ? past_second[r] : past_first[r];
+    assign past_due[r] = interval[r] == '0;
+    assign past_stop[r] = interval[r] <= {4'd0, rfm_lead};
   end
 
-  // Rows opened just before an RFMab falls due are still read or written, or with RAA_IMT at 1 each
+  // Rows opened just before a PREab falls due are still read or written, or with RAA_IMT at 1 each
   // ACT would be closed again by the PREab before its column command. The grace runs at least
-  // T_RCD + 4 cycles from the last ACT of the rank, in steps of four, and never past the stop point.
+  // T_RCD + 4 cycles from the last ACT of the rank, in steps of four. ACTs stop while a PREab is
+  // wanted, so the grace is not renewed, and the PREab waits T_RAS after the ACT anyway.
   logic [RANKS-1:0][4:0] grace;
   logic [RANKS-1:0][4:0] grace_next;
 
@@ -320,7 +273,8 @@ module serpa_refresh
       if (counting)
         next.wait_count = next.wait_count - 10'd1;
 
-      if (past_due[r] || (past_stop[r] && next.rfm_due))
+      // RFMs after initialization start the interval again and never bring the refresh forward.
+      if (past_due[r] || (past_stop[r] && next.rfm_due && !rfm_chain[r]))
         next.refresh_due = 1'b1;
       if (rfm_request_valid && rfm_request_rank == 3'(r))
         next.rfm_due = 1'b1;
@@ -400,6 +354,7 @@ module serpa_refresh
     for (int r = 0; r < RANKS; r++) begin
       rank_state_t next;
       logic refresh_wanted;
+      logic refresh_ahead;
       logic whole_rank;
       logic one_bank;
       logic closed;
@@ -409,18 +364,20 @@ module serpa_refresh
       logic [BANKS-1:0] bank_busy_rank;
       logic [BANKS-1:0] sweep_banks;
 
-      // A refresh left due when REFRESH_ENABLE is cleared waits until it is set again.
+      // A refresh left due when REFRESH_ENABLE is cleared waits until it is set again. A due
+      // refresh goes ahead of an owed RFMab, except during the RFMs after initialization.
       next = state_next[r];
       refresh_wanted = next.refresh_due && timing.refresh_enable;
-      whole_rank = next.rfm_due || (refresh_wanted && !timing.refresh_same_bank);
-      one_bank = refresh_wanted && timing.refresh_same_bank && !next.rfm_due;
+      refresh_ahead = refresh_wanted && (!next.rfm_due || next.rfm_level == '0);
+      whole_rank = (next.rfm_due && !refresh_ahead) || (refresh_ahead && !timing.refresh_same_bank);
+      one_bank = refresh_ahead && timing.refresh_same_bank;
       closed = next.closed_all
         || (one_bank && next.closed_bank && next.closed_bank_index == next.next_bank);
       precharge_wanted = (whole_rank || one_bank) && !closed;
 
       rank_busy_next[r] = next.wait_kind == WAIT_RANK && !wait_done[r];
-      activate_block_next[r] = whole_rank || (one_bank && closed) || past_stop[r];
-      grace_open = next.rfm_due && grace_next[r] != '0 && !past_stop[r];
+      activate_block_next[r] = next.rfm_due || whole_rank || (one_bank && closed);
+      grace_open = whole_rank && grace_next[r] != '0;
 
       // Entries of a due rank are held off until its precharge, or row hits could delay it
       // without bound, apart from the grace after an ACT. The hold gives way to training, whose
@@ -442,6 +399,7 @@ module serpa_refresh
   logic [RANKS-1:0] rank_sequence;
   logic [RANKS-1:0] bank_sequence;
   logic [RANKS-1:0] rfm_wanted;
+  logic [RANKS-1:0] refresh_ahead;
   logic [RANKS-1:0][1:0] target_bank;
 
   always_comb begin
@@ -455,12 +413,14 @@ module serpa_refresh
 
       // A count holds its full spacing from two cycles after its command's grant, and an offer
       // formed now is granted a cycle later at the earliest, so a count of 3 or less has run out.
+      // A refresh does not wait for the sweep of an earlier RFMab, which the bank table queues.
       now = state[r];
       refresh_wanted = now.refresh_due && timing.refresh_enable;
+      refresh_ahead[r] = refresh_wanted && (!now.rfm_due || now.rfm_level == '0);
       rfm_wanted[r] = now.rfm_due;
       target_bank[r] = now.next_bank;
-      rank_sequence[r] = now.rfm_due || (refresh_wanted && !timing.refresh_same_bank);
-      bank_sequence[r] = refresh_wanted && timing.refresh_same_bank && !now.rfm_due;
+      rank_sequence[r] = (now.rfm_due && !refresh_ahead[r]) || (refresh_ahead[r] && !timing.refresh_same_bank);
+      bank_sequence[r] = refresh_ahead[r] && timing.refresh_same_bank;
       closed = now.closed_all
         || (bank_sequence[r] && now.closed_bank && now.closed_bank_index == now.next_bank);
       waited = now.wait_count <= 10'd3;
@@ -470,7 +430,7 @@ module serpa_refresh
       precharge_offer[r] = (rank_sequence[r] || bank_sequence[r]) && !closed && waited && precharge_ready
         && !train_hold[r];
       refresh_offer[r] = (rank_sequence[r] || bank_sequence[r]) && closed && waited
-        && !train_hold[r] && !raa_pending[r];
+        && !train_hold[r] && (refresh_ahead[r] || !raa_pending[r]);
     end
   end
 
@@ -510,7 +470,7 @@ module serpa_refresh
         rank_command[r] = CMD_PRE_ALL;
       else if (precharge_offer[r])
         rank_command[r] = CMD_PRE_SB;
-      else if (rfm_wanted[r])
+      else if (!refresh_ahead[r])
         rank_command[r] = CMD_RFM_ALL;
       else if (bank_sequence[r])
         rank_command[r] = CMD_REF_SB;
