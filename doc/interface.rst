@@ -447,8 +447,8 @@ Where requests meet on one resource, the outcome is:
        PREab of a REFab or RFMab until T_RCD + 4 cycles after the rank's last
        ACT
    * - a refresh and an RFMab of one rank
-     - the refresh goes first once due, and the RFMab follows it (see "Bank
-       table and refresh")
+     - the RFMab goes first, except that an RFMab owed from the stop point
+       on follows the refresh (see "Bank table and refresh")
    * - a request and training of its rank
      - the request waits until the training hold ends
    * - sub-channel A and sub-channel B
@@ -527,12 +527,14 @@ its rank by RAA_REF_DEC. A count never goes below 0. With RFM_ENABLE set:
   (this happens after a core reset, when the counts start at RAA_MMT),
 * no ACT is issued to a bank whose count is RAA_MMT or more.
 
-A refresh of the rank that issues before the RFMab is due goes first. The
-RFMab then comes within R + 128 cycles of that refresh instead, where R is
-T_RFC for a REFab and T_RFCSB for a REFsb. For example, with T_RFC at 120 an
-ACT that reaches RAA_IMT in the cycle the rank's refresh falls due can be
-followed by the REFab about 30 cycles later and by the RFMab within 248
-cycles of the REFab.
+An RFMab that a rank owes from its stop point on (see the refresh limits in
+"Registers") makes the rank's refresh due at once, and the refresh goes
+first. The RFMab then comes within R + 128 cycles of that refresh instead,
+where R is T_RFC for a REFab and T_RFCSB for a REFsb. For example, with
+T_REFI at 600, T_RFC at 120 and T_RFM at 320, the stop point is 376 cycles
+after the rank's last refresh. An ACT that reaches RAA_IMT 380 cycles after
+it is followed by the PREab and REFab, and the RFMab comes within 248 cycles
+of the REFab.
 
 With RFM_ENABLE clear the counts are kept and none of these rules applies,
 but RFMabs already owed still go out.
@@ -910,22 +912,22 @@ P / 2 + 40, and T_RFM + R is at most P + 40. Other settings are not
 supported.
 
 The refresh limits keep the refresh interval of "Bank table and refresh"
-when an RFMab meets a refresh. A refresh that is due goes ahead of an RFMab
-that its rank owes, so only an RFMab issued before the refresh falls due can
-delay it, by holding the rank for T_RFM. A rank therefore takes no new RFMab
-from P + 96 - T_RFM cycles after its last refresh, and an RFMab owed from
-then on makes the refresh due at once. That point lies T_RFM - 168 cycles
-before the due point of 72 cycles before the interval ends, and matters only
-when T_RFM is over 168. ACTs are not stopped by it. The DRAM timing rules put
-R between a refresh and the next PREab, so at the edge of the range a rank
-can take a refresh, an RFMab and one ACT in each interval, and the ACT's
-column command can still go ahead of the PREab, as "Order between requests"
-describes. The block counts these points in steps of eight cycles, so each
-comes up to 16 cycles earlier than the figure. For example, with REFRESH_SAME_BANK set and
-T_REFI at 520, T_RFM may be 105 with T_RFCSB at 65, or 66 with T_RFCSB at its
-reset value. T_RFM at 236 is outside the range, and no schedule could keep
-the interval there, because T_RFCSB + T_RFM is 340 cycles against an interval
-of 258.
+when an RFMab meets a refresh. An owed RFMab goes ahead of a due refresh and
+holds the rank for T_RFM, so a rank takes an RFMab ahead of its refresh only
+until its stop point, P + 96 - T_RFM cycles after its last refresh. An RFMab
+owed from then on makes the refresh due at once and follows it. A refresh
+also does not wait for the bank table to sweep the decrement of an earlier
+RFMab. ACTs are not stopped at the stop point. The DRAM timing rules put R
+between a refresh and the next PREab, and the range keeps R + T_RFM within
+the interval, so after each refresh an owed RFMab still goes before the next
+stop point, and at the edge of the range a rank can take a refresh, an RFMab
+and an ACT in each interval. The ACT's column command can still go ahead of
+the PREab, as "Order between requests" describes. The block counts these
+points in steps of eight cycles, so each comes up to 8 cycles either side of
+the figure. For example, with REFRESH_SAME_BANK set and T_REFI at 520, T_RFM
+may be 105 with T_RFCSB at 65, or 66 with T_RFCSB at its reset value. T_RFM
+at 236 is outside the range, and no schedule could keep the interval there,
+because T_RFCSB + T_RFM is 340 cycles against an interval of 258.
 
 Resets
 ------

@@ -387,12 +387,13 @@ every bank group, until tRFC, tRFM or tRFCsb has passed.
 Each rank counts the cycles since its own last refresh, and the refresh falls
 due 72 cycles before the interval (tREFI, or tREFI / 4 for same-bank refresh)
 runs out, which leaves room for the PREab, tRP and the count's step of eight
-cycles. A due refresh goes ahead of an RFMab that the rank owes, and the RFMab
-follows it after tRFC. Only an RFMab already issued can then push the refresh
-back, by tRFM, so a rank takes no new RFMab from P + 96 - tRFM cycles after its
-last refresh, and an RFMab owed from then on makes the refresh due at once. A
-refresh does not wait for the bank table to sweep the decrement of an earlier
-RFMab either. The bank table keeps the refresh's decrement until that sweep
+cycles. An RFMab that the rank owes goes ahead of a due refresh and pushes it
+back by tRFM, so a rank takes an RFMab ahead of its refresh only until its stop
+point, P + 96 - tRFM cycles after its last refresh. An RFMab owed from then on
+makes the refresh due at once, and the refresh goes first. ACTs do not stop
+there, so at the edge of the supported range a rank still takes its ACTs in
+the few cycles between tRFC and the stop. A refresh does not wait for the bank
+table to sweep the decrement of an earlier RFMab either. The bank table keeps the refresh's decrement until that sweep
 is done and holds the rank's ACTs meanwhile. Counting from each rank's own
 refresh, rather than from one timer for all ranks, keeps a late refresh from
 eating into the next interval, which matters at the edge of the supported
@@ -400,7 +401,7 @@ range where only a few cycles after tRFC are left for ACTs. When refresh
 starts or its kind or period changes, the ranks' counts are set an eighth of
 the due point apart, in the order 0, 2, 4, 6, 1, 3, 5, 7, so that
 neighbouring ranks are refreshed half an interval apart. A new tRFM or
-RFM_ENABLE moves only the RFMab point, which is compared with the running
+RFM_ENABLE moves only the stop point, which is compared with the running
 count, so the intervals go on.
 
 A due rank's entries are held until its REF or RFMab, or row hits could delay

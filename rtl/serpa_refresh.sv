@@ -1,10 +1,10 @@
 // Refresh and refresh management of the eight ranks of one sub-channel. Each rank counts the
 // cycles since its last refresh and falls due 72 cycles before the interval ends, and the bank
 // table asks for an RFMab when an ACT count reaches RAA_IMT. A due rank gets a PREab (a PREsb for
-// a same-bank refresh) and, once T_RP has passed, its REF or RFM. A due refresh goes ahead of an
-// owed RFMab, ranks owing an RFMab are offered first, and the ranks are taken in turn. The rank or
-// bank then reports busy for T_RFC, T_RFM or T_RFCSB. After initialization every rank gets RFMs
-// back to back until its counts, which restart at RAA_MMT, are below RAA_IMT.
+// a same-bank refresh) and, once T_RP has passed, its REF or RFM. An owed RFMab goes ahead of a
+// due refresh until the stop, from which the refresh goes first. The rank or bank then reports
+// busy for T_RFC, T_RFM or T_RFCSB. After initialization every rank gets RFMs back to back until
+// its counts, which restart at RAA_MMT, are below RAA_IMT.
 module serpa_refresh
   import serpa_pkg::*;
 (
@@ -43,12 +43,11 @@ module serpa_refresh
   } wait_kind_t;
 
   // A refresh falls due 72 cycles before the interval ends, which covers its PREab after the
-  // grace, T_RP and the step of the interval count. A refresh that meets an RFMab waits for its
-  // T_RFM, so a rank takes no new RFMab from T_RFM + 32 cycles before the interval's end plus 128,
-  // and an RFMab owed from then on follows the refresh instead. That point lies T_RFM - 168 cycles
-  // before the due point whatever the interval, so only the due point depends on T_REFI.
+  // grace, T_RP and the step of the interval count. An owed RFMab goes ahead of a due refresh,
+  // which then waits for its T_RFM, so from T_RFM + 32 cycles before the interval's end plus 128
+  // (the stop) an owed RFMab makes the refresh due and follows it instead.
   localparam logic [13:0] DUE_LEAD = 14'd72;
-  localparam logic [9:0] RFM_LEAD = 10'd168;
+  localparam logic [13:0] STOP_SLACK = 14'd96;
 
   // issue record, by rank
   logic [RANKS-1:0] issue_rank;
@@ -77,9 +76,9 @@ module serpa_refresh
   logic running;
   logic [13:0] refresh_period;
   logic [13:0] due_point;
-  logic [9:0] rfm_lead_cycles;
+  logic [14:0] stop_point;
   logic [10:0] first;
-  logic [6:0] rfm_lead;
+  logic [10:0] stop;
   logic [4:0] grace_length;
   logic same_bank_seen;
 
@@ -88,12 +87,13 @@ module serpa_refresh
   always_comb begin
     refresh_period = timing.refresh_same_bank ? {2'd0, timing.t_refi[13:2]} : timing.t_refi;
     due_point = refresh_period > DUE_LEAD ? refresh_period - DUE_LEAD : '0;
-    rfm_lead_cycles = timing.t_rfm > RFM_LEAD ? timing.t_rfm - RFM_LEAD + 10'd7 : '0;
+    stop_point = {1'b0, refresh_period} + {1'b0, STOP_SLACK};
+    stop_point = stop_point > 15'(timing.t_rfm) ? stop_point - 15'(timing.t_rfm) : '0;
   end
 
   always_ff @(posedge clk) begin
     first <= due_point[13:3];
-    rfm_lead <= rfm_lead_cycles[9:3];
+    stop <= stop_point[13:3];
     grace_length <= 5'((7'(timing.t_rcd) + 7'd7) >> 2) + 5'd1;
   end
 
@@ -119,14 +119,14 @@ module serpa_refresh
   assign step8 = prescale == 3'd7;
   assign step4 = prescale[1:0] == 2'd3;
 
-  // Refresh intervals. A rank counts from its last REF, or from the last RFMab after
+  // Refresh intervals. A rank counts the steps since its last REF, or since the last RFMab after
   // initialization. When refresh starts, changes kind or gets a new period, the rank in place p of
-  // the order 0, 2, 4, 6, 1, 3, 5, 7 reaches its due point after (p + 1) / 8 of the interval, which
-  // puts ranks with neighbouring numbers half an interval apart, so traffic spread over two such
-  // ranks finds one of them free. A new T_RFM or RFM_ENABLE moves only the RFM stop, which is
-  // compared with the count as it runs, so it needs no restart.
+  // the order 0, 2, 4, 6, 1, 3, 5, 7 reaches its due point after (p + 1) / 8 of it, which puts ranks
+  // with neighbouring numbers half an interval apart, so traffic spread over two such ranks finds
+  // one of them free. A new T_RFM moves only the stop, which is compared with the count as it runs,
+  // so it needs no restart.
   logic restart;
-  logic [RANKS-1:0][10:0] interval;
+  logic [RANKS-1:0][10:0] elapsed;
   logic [RANKS-1:0] past_due;
   logic [RANKS-1:0] past_stop;
 
@@ -156,14 +156,14 @@ module serpa_refresh
     seven = {eighth[7:0], 3'b000} - eighth;
     for (int r = 0; r < RANKS; r++) begin
       case ({r[0], r[2:1]})
-        3'd0: stagger[r] = eighth;
-        3'd1: stagger[r] = {eighth[9:0], 1'b0};
-        3'd2: stagger[r] = three;
+        3'd0: stagger[r] = seven;
+        3'd1: stagger[r] = {three[9:0], 1'b0};
+        3'd2: stagger[r] = five;
         3'd3: stagger[r] = {eighth[8:0], 2'b00};
-        3'd4: stagger[r] = five;
-        3'd5: stagger[r] = {three[9:0], 1'b0};
-        3'd6: stagger[r] = seven;
-        default: stagger[r] = first;
+        3'd4: stagger[r] = three;
+        3'd5: stagger[r] = {eighth[9:0], 1'b0};
+        3'd6: stagger[r] = eighth;
+        default: stagger[r] = '0;
       endcase
     end
   end
@@ -171,15 +171,15 @@ module serpa_refresh
   for (genvar r = 0; r < RANKS; r++) begin : g_interval
     always_ff @(posedge clk) begin
       if (restart || (issue_rank[r] && issue_rfm && rfm_chain[r]))
-        interval[r] <= stagger[r];
+        elapsed[r] <= stagger[r];
       else if (issue_rank[r] && (issue_refresh_all || issue_refresh_bank))
-        interval[r] <= first;
-      else if (step8 && interval[r] != '0)
-        interval[r] <= interval[r] - 11'd1;
+        elapsed[r] <= '0;
+      else if (step8 && elapsed[r] != '1)
+        elapsed[r] <= elapsed[r] + 11'd1;
     end
 
-    assign past_due[r] = interval[r] == '0;
-    assign past_stop[r] = interval[r] <= {4'd0, rfm_lead};
+    assign past_due[r] = running && elapsed[r] >= first;
+    assign past_stop[r] = running && elapsed[r] >= stop;
   end
 
   // Rows opened just before a PREab falls due are still read or written, or with RAA_IMT at 1 each
@@ -364,11 +364,12 @@ module serpa_refresh
       logic [BANKS-1:0] bank_busy_rank;
       logic [BANKS-1:0] sweep_banks;
 
-      // A refresh left due when REFRESH_ENABLE is cleared waits until it is set again. A due
-      // refresh goes ahead of an owed RFMab, except during the RFMs after initialization.
+      // A refresh left due when REFRESH_ENABLE is cleared waits until it is set again. From the
+      // stop a due refresh goes ahead of an owed RFMab, except during the RFMs after
+      // initialization.
       next = state_next[r];
       refresh_wanted = next.refresh_due && timing.refresh_enable;
-      refresh_ahead = refresh_wanted && (!next.rfm_due || next.rfm_level == '0);
+      refresh_ahead = refresh_wanted && (!next.rfm_due || (past_stop[r] && next.rfm_level == '0));
       whole_rank = (next.rfm_due && !refresh_ahead) || (refresh_ahead && !timing.refresh_same_bank);
       one_bank = refresh_ahead && timing.refresh_same_bank;
       closed = next.closed_all
@@ -416,7 +417,7 @@ module serpa_refresh
       // A refresh does not wait for the sweep of an earlier RFMab, which the bank table queues.
       now = state[r];
       refresh_wanted = now.refresh_due && timing.refresh_enable;
-      refresh_ahead[r] = refresh_wanted && (!now.rfm_due || now.rfm_level == '0);
+      refresh_ahead[r] = refresh_wanted && (!now.rfm_due || (past_stop[r] && now.rfm_level == '0));
       rfm_wanted[r] = now.rfm_due;
       target_bank[r] = now.next_bank;
       rank_sequence[r] = (now.rfm_due && !refresh_ahead[r]) || (refresh_ahead[r] && !timing.refresh_same_bank);
