@@ -447,8 +447,8 @@ Where requests meet on one resource, the outcome is:
        PREab of a REFab or RFMab until T_RCD + 4 cycles after the rank's last
        ACT
    * - a refresh and an RFMab of one rank
-     - the RFMab goes first, except that an RFMab owed from the stop point
-       on follows the refresh (see "Bank table and refresh")
+     - the RFMab goes first, except that an RFMab still owed at the rank's
+       stop point follows the refresh (see "Bank table and refresh")
    * - a request and training of its rank
      - the request waits until the training hold ends
    * - sub-channel A and sub-channel B
@@ -527,9 +527,9 @@ its rank by RAA_REF_DEC. A count never goes below 0. With RFM_ENABLE set:
   (this happens after a core reset, when the counts start at RAA_MMT),
 * no ACT is issued to a bank whose count is RAA_MMT or more.
 
-An RFMab that a rank owes from its stop point on (see the refresh limits in
-"Registers") makes the rank's refresh due at once, and the refresh goes
-first. The RFMab then comes within R + 128 cycles of that refresh instead,
+An RFMab that a rank still owes at its stop point, or owes from then on (see
+the refresh limits in "Registers"), makes the rank's refresh due at once, and
+the refresh goes first. The RFMab then comes within R + 128 cycles of that refresh instead,
 where R is T_RFC for a REFab and T_RFCSB for a REFsb. For example, with
 T_REFI at 600, T_RFC at 120 and T_RFM at 320, the stop point is 376 cycles
 after the rank's last refresh. An ACT that reaches RAA_IMT 380 cycles after
@@ -915,7 +915,7 @@ The refresh limits keep the refresh interval of "Bank table and refresh"
 when an RFMab meets a refresh. An owed RFMab goes ahead of a due refresh and
 holds the rank for T_RFM, so a rank takes an RFMab ahead of its refresh only
 until its stop point, P + 96 - T_RFM cycles after its last refresh. An RFMab
-owed from then on makes the refresh due at once and follows it. A refresh
+still owed then makes the refresh due at once and follows it. A refresh
 also does not wait for the bank table to sweep the decrement of an earlier
 RFMab. ACTs are not stopped at the stop point. The DRAM timing rules put R
 between a refresh and the next PREab, and the range keeps R + T_RFM within

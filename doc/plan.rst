@@ -389,7 +389,7 @@ due 72 cycles before the interval (tREFI, or tREFI / 4 for same-bank refresh)
 runs out, which leaves room for the PREab, tRP and the count's step of eight
 cycles. An RFMab that the rank owes goes ahead of a due refresh and pushes it
 back by tRFM, so a rank takes an RFMab ahead of its refresh only until its stop
-point, P + 96 - tRFM cycles after its last refresh. An RFMab owed from then on
+point, P + 96 - tRFM cycles after its last refresh. An RFMab still owed then
 makes the refresh due at once, and the refresh goes first. ACTs do not stop
 there, so at the edge of the supported range a rank still takes its ACTs in
 the few cycles between tRFC and the stop. A refresh does not wait for the bank
