@@ -588,6 +588,13 @@ outline is re-derived from the first synthesis on the area after that swap, so
 that the 52% holds where placement starts. The placed outline and utilization are
 recorded with the first placement in runs/.
 
+Synthesis maps to every logic cell of the library, the fractional drives
+(``xp`` and ``x1p``) included, which the platform's own flow leaves out to ease
+routing. On the RTL of run r20 they bring the synthesized cell area from
+16,390 to 13,977 um2. Placement repair never picks them, so a weak cell on a
+slow path is sized up out of them, and the routing of the smaller outline is
+checked in the run records.
+
 
 Floorplan
 =========
