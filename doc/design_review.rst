@@ -335,10 +335,16 @@ Findings
        an RFMab due after the stop, where the grace no longer applies, so the
        PREab closes the row before its read and the pattern repeats every 680
        cycles. A read stayed pending for 49,000 cycles.
-     - Open. Let an ACT through only when its grace and the RFMab that it can
-       cause both fit before the refresh deadline, or narrow the range by
-       the grace (T_RFM + R at most P + 40 - (T_RCD + 12)).
-     - no bench case yet
+     - ACTs are no longer stopped ahead of the refresh. A rank takes no new
+       RFMab from P + 96 - T_RFM cycles after its last refresh (376 here), so
+       the ACT at REF + 320 gets its RFMab, its read goes ahead of the PREab
+       within the grace of T_RCD + 4 cycles, and the REFab follows the RFMab
+       at about REF + 680 (SERPA-SCH interface, sections Order between
+       requests and Bank table and refresh).
+     - ``test=refresh``, edge case: row misses on both sub-channels for
+       8,000 cycles, with the oldest request held to the progress bound of
+       1,704 cycles. The RTL before the fix fails it,
+       with three requests waiting longer
    * - DR-27
      - high
      - T_REFI 600, T_RFC 120, T_RFM 20, row misses over 64 banks on both
@@ -348,9 +354,13 @@ Findings
        728. The stop point budgets the PREab, tRP and two offers, but not the
        sweep that the REF waits for (up to about 90 cycles, and 32 more for
        each sweep queued ahead).
-     - Open. Let a due REF go ahead of the sweep, or move the stop and due
-       points earlier by the sweep bound.
-     - no bench case yet
+     - A due refresh goes ahead of an owed RFMab and no longer waits for the
+       sweep of the rank's last RFMab. The bank table keeps the refresh's
+       decrement until that sweep is done and holds the rank's ACTs
+       meanwhile (SERPA-SCH interface, section Bank table and refresh).
+     - ``test=refresh``, sweeps case: RAA_IMT 1 and RAA_MMT 3, full queues
+       of row misses over 64 banks for 12,000 cycles, longest interval 595
+       cycles. The RTL before the fix fails it three times, at up to 744
    * - DR-28
      - medium
      - CTRL written from 0x01 to 0x03 at reset values: the stop point moves,
@@ -359,9 +369,14 @@ Findings
        between REFabs against 3,248. The interface exempts only writes that
        set REFRESH_ENABLE or change REFRESH_SAME_BANK, and the bench's checker
        relaxes its deadline on any CTRL write, which hides the miss.
-     - Open. Restart only when the refresh period or kind changes, or name
-       the other writes in the interface's rule and make the checker match.
-     - no bench case yet
+     - The intervals restart only when REFRESH_ENABLE is set or
+       REFRESH_SAME_BANK or T_REFI changes. A write of RFM_ENABLE or T_RFM
+       moves only the RFMab point, and the intervals run on. The checker
+       relaxes its interval deadline only after the writes that restart the
+       intervals, to twice the bound from the write.
+     - ``test=refresh``, CTRL set from 0x01 to 0x03 after two REFabs of every
+       rank, longest interval 3,097 cycles against 3,248. The RTL before the
+       fix fails it with 3,680
    * - DR-29
      - medium
      - The plan and interface gave the due point as 64 cycles and the RFM stop

@@ -1050,7 +1050,10 @@ in every run. Each run is selected by a plusarg.
        every request with RAA_IMT at 1 and with T_RFM + T_RFC near the top of
        the supported range; and counts at RAA_MMT or more left from RFM off and
        from lowered thresholds, with no ACT to such a bank and every request
-       then served.
+       then served. Last, refresh meeting RFMabs: progress with T_RFM + T_RFC
+       at P + 40 and RAA_IMT at 1, REFab intervals while the RFMabs of every
+       rank queue their sweeps, and the intervals across a write that sets
+       RFM_ENABLE.
    * - ``test=core_reset``
      - A core reset alone, in mid-traffic and mid-access, and an access in the
        first cycle after it ends.

@@ -2634,8 +2634,9 @@ module serpa_tb;
             end
           end
 
-          // The checker drops a deadline once it has reported it, so the earliest one is kept here.
-          if (deadline != NEVER && (owed[side][r] == NEVER || deadline < owed[side][r])) begin
+          // A refresh that goes first can move a deadline later, and the checker drops one once it
+          // has reported it, so the last one seen is kept here.
+          if (deadline != NEVER) begin
             owed[side][r] = deadline;
           end
         end
@@ -2991,6 +2992,103 @@ module serpa_tb;
     wait_drain(5000);
   endtask
 
+  // Refresh meeting RFMabs at the edge of the supported range, each case from a core reset with
+  // its own registers. The protocol checkers hold every REFab interval and RFMab deadline.
+  task automatic test_refresh_rfm();
+    rfm_edge_progress();
+    rfm_sweep_intervals();
+    rfm_enable_mid_interval();
+  endtask
+
+  // T_REFI 600, T_RFC 320, T_RFM 320, RAA_IMT 1 and RAA_MMT 3, so T_RFM + T_RFC is P + 40. With
+  // every ACT owing an RFMab, a rank takes one ACT in each interval, once T_RFC has run, and the
+  // ACT's column command must go ahead of the RFMab's PREab. The row misses come about every 100
+  // cycles on each sub-channel, a little below what the eight ranks can take. The oldest request
+  // must get its column command within the progress bound, here 728 + 320 + 320 + 336 = 1,704
+  // cycles (one interval, T_RFC, T_RFM and the bank wait bound), so a request accepted behind n
+  // others is finished within n + 1 bounds.
+  task automatic rfm_edge_progress();
+    longint stop;
+    restart_refresh_case(8'h03, 600, 320, 320, 1, 3, 32);
+    progress_errors = 0;
+    case_traffic_stop = 1'b0;
+    progress_watching = 1'b1;
+    case_watching = 1'b1;
+    stop = cycle + 8000;
+    fork
+      watch_progress();
+      watch_refresh_case();
+      begin
+        @(posedge clk);
+        fork
+          refresh_case_traffic(0, 3, stop, 200, 0);
+          refresh_case_traffic(1, 3, stop, 200, 0);
+          begin
+            wait (progress_errors > 0 || cycle >= stop);
+            case_traffic_stop = 1'b1;
+          end
+        join
+        drain_case(4 * progress_limit);
+        progress_watching = 1'b0;
+        case_watching = 1'b0;
+      end
+    join
+    $display("edge case: %0d progress errors against %0d cycles, longest REFab interval %0d and %0d against %0d",
+             progress_errors, progress_limit, case_interval[0], case_interval[1], u_protocol_a.refresh_limit());
+  endtask
+
+  // T_REFI 600, T_RFC 120 and T_RFM 20, with full queues of row misses over 64 banks on both
+  // sub-channels. The RFMabs of all ranks queue their sweeps in the bank table, and a due REFab
+  // must not wait for them. A REFab that does wait misses its interval only a few times in this
+  // span, so the traffic has a seed of its own and does not depend on the case before.
+  task automatic rfm_sweep_intervals();
+    restart_refresh_case(8'h03, 600, 120, 20, 1, 3, 32);
+    reseed(11);
+    refresh_bounds_case("sweeps", 3, 12000, 1, 0, 1'b1, 1'b1);
+  endtask
+
+  // CTRL from 0x01 to 0x03 at the reset values, with RAA_IMT 8. The counts start at RAA_MMT (96)
+  // and two REFabs of each rank leave them at 32, so RFM_ENABLE then brings four RFMabs to every
+  // rank. The write must not restart the intervals, and each rank's next REFab must still come
+  // within T_REFI + 128 of its last one.
+  task automatic rfm_enable_mid_interval();
+    longint refreshes_before [2];
+    longint rfms_before [2];
+    longint deadline;
+    restart_core();
+    write_after_reset(REG_CTRL, 8'h01);
+    write_after_reset(REG_RAA_IMT, 8);
+    load_config();
+    wait_init();
+    refreshes_before[0] = refreshes_a;
+    refreshes_before[1] = refreshes_b;
+    case_watching = 1'b1;
+    fork
+      watch_refresh_case();
+      begin
+        deadline = cycle + 3 * u_protocol_a.refresh_limit();
+        while ((refreshes_a < refreshes_before[0] + 16 || refreshes_b < refreshes_before[1] + 16) &&
+               cycle < deadline) begin
+          @(posedge clk);
+        end
+        if (cycle >= deadline) begin
+          error_at(cycle, "the REFabs before RFM_ENABLE did not come");
+        end
+        rfms_before[0] = rfms_a;
+        rfms_before[1] = rfms_b;
+        write_register(REG_CTRL, 8'h03);
+        wait_cycles(u_protocol_a.refresh_limit() + 200);
+        case_watching = 1'b0;
+      end
+    join
+    $display("RFM_ENABLE set mid-interval: RFMab %0d and %0d, longest REFab interval %0d and %0d against %0d",
+             rfms_a - rfms_before[0], rfms_b - rfms_before[1], case_interval[0], case_interval[1],
+             u_protocol_a.refresh_limit());
+    if (rfms_a == rfms_before[0] || rfms_b == rfms_before[1]) begin
+      error_at(cycle, "no RFMab after RFM_ENABLE was set");
+    end
+  endtask
+
   // A WR to bank 0 of rank 2, group 6, row 5 on an idle sub-channel, then a RD or WR to bank 1 or
   // bank 0 of that group, offered 30 to 62 cycles after the WR left the pins. T_WTR_L and
   // T_CCD_L_WR are 63 in the first pass and 61 in the second, beyond the bank spacings that the
@@ -3160,6 +3258,8 @@ module serpa_tb;
         test_refresh_progress();
         reseed(19);
         test_raa_limit();
+        reseed(23);
+        test_refresh_rfm();
       end
       "core_reset": test_core_reset();
       "ring_reset": begin
@@ -3188,6 +3288,7 @@ module serpa_tb;
       "starvation": test_starvation();
       "ring_read_reset": test_ring_read_reset();
       "raa_limit": test_raa_limit();
+      "refresh_rfm": test_refresh_rfm();
       "write_spacing": test_write_spacing();
       "replay": ;
       default: error_at(0, {"unknown test ", test});

@@ -55,6 +55,7 @@ module serpa_tb_protocol
   longint refresh_deadline [8];
   int next_refsb_bank [8];
   longint rfm_deadline [8];
+  logic rfm_after_refresh [8];
   logic reset_rfms [8];
   kind_t last_kind [8];
   longint last_time [8];
@@ -73,7 +74,7 @@ module serpa_tb_protocol
   longint train_hold_end;
   logic rfm_quiet;
   logic [7:0] last_ctrl;
-  int last_limit;
+  int last_refi;
   longint ctrl_change;
   logic show;
 
@@ -141,6 +142,7 @@ module serpa_tb_protocol
     end
     for (int r = 0; r < 8; r++) begin
       rfm_deadline[r] = NEVER;
+      rfm_after_refresh[r] = 1'b0;
       reset_rfms[r] = 1'b0;
       next_refsb_bank[r] = 0;
       prea_since_act[r] = 1'b0;
@@ -191,7 +193,7 @@ module serpa_tb_protocol
     prea_rank = 0;
     train_first_mrw = NEVER;
     last_ctrl = 8'h03;
-    last_limit = 3120 + 128;
+    last_refi = 3120;
     ctrl_change = NEVER;
     show = $test$plusargs("show_commands");
     init_done = 1'b0;
@@ -402,21 +404,41 @@ module serpa_tb_protocol
   task automatic check_refresh_command(input longint t);
     int rank;
     logic settled;
+    logic left_high;
+    longint latest;
     rank = command.rank;
     settled = (t > ctrl_change + 64) && ring_writing != {1'b1, 8'(REG_CTRL)};
     if (command.kind == KIND_RFM_AB) begin
       refresh_managements = refresh_managements + 1;
       rfm_deadline[rank] = NEVER;
+      rfm_after_refresh[rank] = 1'b0;
       need(!rfm_quiet, t, "RFM_ENABLE, clear since the initialization");
     end
 
-    // a refresh or RFMab that leaves a count at RAA_IMT or more owes the rank another RFMab
+    // A refresh or RFMab that leaves a count at RAA_IMT or more owes the rank another RFMab. The
+    // first refresh that goes ahead of an owed RFMab gives it until R + 128 cycles after that
+    // refresh, since the RFMab must wait for T_RFC or T_RFCSB. Later refreshes give no more time,
+    // or a rank refreshed over and over could put its RFMab off for good.
     if (rfm_enable() && (command.kind == KIND_RFM_AB || command.kind == KIND_REF_AB || command.kind == KIND_REF_SB)) begin
+      left_high = 1'b0;
       for (int i = 0; i < 32; i++) begin
-        if (bank_activates[rank * 32 + i] >= reg8(REG_RAA_IMT) &&
-            (rfm_deadline[rank] == NEVER || rfm_deadline[rank] > t + wide(REG_T_RFM_LO) + 128)) begin
+        if (bank_activates[rank * 32 + i] >= reg8(REG_RAA_IMT)) begin
+          left_high = 1'b1;
+        end
+      end
+      if (command.kind == KIND_RFM_AB) begin
+        if (left_high) begin
           rfm_deadline[rank] = t + wide(REG_T_RFM_LO) + 128;
         end
+      end else if ((left_high || rfm_deadline[rank] != NEVER) && !rfm_after_refresh[rank]) begin
+        latest = t + (command.kind == KIND_REF_AB ? wide(REG_T_RFC_LO) : reg8(REG_T_RFCSB)) + 128;
+        if (left_high && t + wide(REG_T_RFM_LO) + 128 > latest) begin
+          latest = t + wide(REG_T_RFM_LO) + 128;
+        end
+        if (rfm_deadline[rank] == NEVER || latest > rfm_deadline[rank]) begin
+          rfm_deadline[rank] = latest;
+        end
+        rfm_after_refresh[rank] = 1'b1;
       end
     end
     // The RFMabs that bring the counts below RAA_IMT after the initialization each restart the first
@@ -595,27 +617,41 @@ module serpa_tb_protocol
       rfm_quiet = 1'b0;
     end
 
-    // A new CTRL or T_REFI value may wait for the interval under way to end.
-    if (reg8(REG_CTRL) != last_ctrl || refresh_limit() != last_limit) begin
+    // Setting REFRESH_ENABLE, or a new REFRESH_SAME_BANK or T_REFI, gives the first refresh of each
+    // rank twice the interval bound from the write. A write of RFM_ENABLE keeps the intervals
+    // running. Our copy of the registers changes when the write's response is back, so the deadline
+    // counts from a few ring cycles after the block took the write.
+    if (reg8(REG_CTRL) != last_ctrl || wide(REG_T_REFI_LO) != last_refi) begin
+      if (refresh_enable() != last_ctrl[0] || same_bank_mode() != last_ctrl[2]) begin
+        ctrl_change = t;
+      end
+
       // A core reset starts the same-bank order at bank 0 again, and no refresh runs before the
       // initialization ends, so a CTRL write made until then leaves the order known.
       if (reg8(REG_CTRL) != last_ctrl) begin
-        ctrl_change = t;
         for (int r = 0; r < 8; r++) begin
           if (init_state == INIT_RUN) begin
             next_refsb_bank[r] = -1;
           end
-          rfm_deadline[r] = NEVER;
         end
       end
-      for (int r = 0; r < 8; r++) begin
-        refresh_deadline[r] = last_refresh[r] + last_limit;
-        if (t + refresh_limit() > refresh_deadline[r] || !last_ctrl[0]) begin
-          refresh_deadline[r] = t + refresh_limit();
+
+      // RFMabs already owed still go out with RFM_ENABLE clear, but without a deadline.
+      if (last_ctrl[1] && !rfm_enable()) begin
+        for (int r = 0; r < 8; r++) begin
+          rfm_deadline[r] = NEVER;
+          rfm_after_refresh[r] = 1'b0;
+        end
+      end
+
+      if ((refresh_enable() && !last_ctrl[0]) || same_bank_mode() != last_ctrl[2] ||
+          wide(REG_T_REFI_LO) != last_refi) begin
+        for (int r = 0; r < 8; r++) begin
+          refresh_deadline[r] = t + 2 * refresh_limit();
         end
       end
       last_ctrl = reg8(REG_CTRL);
-      last_limit = refresh_limit();
+      last_refi = wide(REG_T_REFI_LO);
     end
 
     // refresh intervals and RFM deadlines
@@ -637,6 +673,7 @@ module serpa_tb_protocol
         if (rfm_deadline[r] != NEVER && t > rfm_deadline[r]) begin
           fail(t, $sformatf("no RFMab to rank %0d in time, with a count at RAA_IMT or more", r));
           rfm_deadline[r] = NEVER;
+          rfm_after_refresh[r] = 1'b0;
         end
       end
     end
