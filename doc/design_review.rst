@@ -354,9 +354,10 @@ Findings
        728. The stop point budgets the PREab, tRP and two offers, but not the
        sweep that the REF waits for (up to about 90 cycles, and 32 more for
        each sweep queued ahead).
-     - A due refresh goes ahead of an owed RFMab and no longer waits for the
-       sweep of the rank's last RFMab. The bank table keeps the refresh's
-       decrement until that sweep is done and holds the rank's ACTs
+     - An RFMab still owed at the stop point (P + 96 - T_RFM after the
+       rank's last refresh) follows the refresh, and a refresh no longer
+       waits for the sweep of the rank's last RFMab. The bank table keeps the
+       refresh's decrement until that sweep is done and holds the rank's ACTs
        meanwhile (SERPA-SCH interface, section Bank table and refresh).
      - ``test=refresh``, sweeps case: RAA_IMT 1 and RAA_MMT 3, full queues
        of row misses over 64 banks for 12,000 cycles, longest interval 595
