@@ -3,8 +3,8 @@
 // {rank, group}. ACTs reach the RAMs through a four-word update buffer per RAM, written back by a
 // read and a write in cycles without a lookup of that RAM, and the C2 lookup takes the row from the
 // buffer when it holds the word. A REF or RFM marks its banks for a sweep that brings their eight
-// words through the same buffer, and raa_pending and decrement_pending hold the rank's next RFM
-// and its ACTs until the sweep has taken them, so a decrement never meets a buffered word. When
+// words through the same buffer, once the rank has no word left in the buffers, so a decrement
+// never meets a buffered word, and decrement_pending holds the rank's ACTs until then. When
 // RFM_ENABLE, RAA_IMT or RAA_MMT changes, a scan reads every count back and compares it again,
 // with ACTs held from each rank until its words have been read.
 module serpa_bank_table
@@ -253,13 +253,18 @@ module serpa_bank_table
 
   assign scan_wanted = scan_active ? ~scan_done : '0;
 
-  // Owed refresh decrements. A refresh may issue while its rank still has words buffered or a
-  // sweep of an earlier RFMab pending, so that the sweep never delays the refresh. Its decrement
-  // then waits here, with the rank's ACTs held, and its sweep starts once the rank has no word
-  // left in any buffer. Until then the counts are higher than the DRAM's, which is safe.
+  // Owed decrements. A REF or RFMab may issue while its rank still has words buffered or a sweep
+  // pending, so that neither waits for the write-backs. Its decrement then waits here, with the
+  // rank's ACTs held, and its sweep starts once the rank has no word left in any buffer, an owed
+  // RFMab's first. Until then the counts are higher than the DRAM's, which is safe. RFMs are not
+  // offered while an RFM decrement is owed or swept, so at most one of each kind waits.
   logic [RANKS-1:0][BANKS-1:0] owed;
   logic [RANKS-1:0][BANKS-1:0] owed_next;
+  logic [RANKS-1:0] owed_rfm;
+  logic [RANKS-1:0] owed_rfm_next;
   logic [RANKS-1:0] owed_start;
+  logic [RANKS-1:0] owed_start_rfm;
+  logic [RANKS-1:0] rank_busy;
   logic [BANKS-1:0][RANKS-1:0] sweep_start;
   logic issue_owed;
 
@@ -276,10 +281,16 @@ module serpa_bank_table
     end
 
     owed_next = owed;
+    owed_rfm_next = owed_rfm;
     sweep_start = '0;
     for (int r = 0; r < RANKS; r++) begin
-      owed_start[r] = owed[r] != '0 && !rank_loaded[r];
-      if (owed_start[r]) begin
+      owed_start_rfm[r] = owed_rfm[r] && !rank_loaded[r];
+      owed_start[r] = !rank_loaded[r] && (owed_rfm[r] || owed[r] != '0);
+      if (owed_start_rfm[r]) begin
+        for (int k = 0; k < BANKS; k++)
+          sweep_start[k][r] = 1'b1;
+        owed_rfm_next[r] = 1'b0;
+      end else if (owed_start[r]) begin
         for (int k = 0; k < BANKS; k++)
           sweep_start[k][r] = owed[r][k];
         owed_next[r] = '0;
@@ -288,29 +299,35 @@ module serpa_bank_table
 
     for (int k = 0; k < BANKS; k++)
       issue_banks[k] = issue_decrement_rank || (issue_decrement_bank && issue.bank == 2'(k));
-    issue_owed = !issue_rfm && (rank_loaded[issue.rank] || owed[issue.rank] != '0);
-    if (issue_owed)
+    issue_owed = rank_loaded[issue.rank] || owed[issue.rank] != '0 || owed_rfm[issue.rank];
+    if (issue_owed && issue_rfm)
+      owed_rfm_next[issue.rank] = owed_rfm_next[issue.rank] || issue_decrement_rank;
+    else if (issue_owed)
       owed_next[issue.rank] = owed_next[issue.rank] | issue_banks;
     else
       for (int k = 0; k < BANKS; k++)
         if (issue_banks[k])
           sweep_start[k][issue.rank] = 1'b1;
 
-    if (flush)
+    if (flush) begin
       owed_next = '0;
+      owed_rfm_next = '0;
+    end
   end
 
   logic owed_clk;
 
   serpa_clock_gate u_owed_gate (
     .clk(clk),
-    .enable(flush || issue_decrement_rank || issue_decrement_bank || owed != '0),
+    .enable(flush || issue_decrement_rank || issue_decrement_bank || owed != '0 || owed_rfm != '0),
     .scan_en(scan_en),
     .gated_clk(owed_clk)
   );
 
-  always_ff @(posedge owed_clk)
+  always_ff @(posedge owed_clk) begin
     owed <= owed_next;
+    owed_rfm <= owed_rfm_next;
+  end
 
   // ACT to a buffered word, found in all four RAMs at once. The row is taken in this cycle, for
   // the lookup, and the count is raised in the next one by an incrementer that serves every word,
@@ -714,7 +731,7 @@ module serpa_bank_table
     end else begin
       for (int r = 0; r < RANKS; r++)
         if (owed_start[r])
-          decrement_imt[r] <= 1'b0;
+          decrement_imt[r] <= owed_start_rfm[r];
       if ((issue_decrement_rank || issue_decrement_bank) && !issue_owed)
         decrement_imt[issue.rank] <= issue_rfm;
     end
@@ -840,7 +857,7 @@ module serpa_bank_table
     for (int r = 0; r < RANKS; r++) begin
       logic lifted;
 
-      lifted = block_lift[r] && !raa_pending[r];
+      lifted = block_lift[r] && !rank_busy[r];
       mmt_block_next[r] = mmt_reached[r] || (mmt_block[r] && !lifted);
       block_lift_next[r] = (issue_decrement_rank && issue.rank == 3'(r))
         || (block_lift[r] && !mmt_reached[r] && !lifted);
@@ -869,6 +886,7 @@ module serpa_bank_table
   end
 
   // pending ranks and buffer room, from the buffer as it is and the issue record
+  logic [RANKS-1:0] rank_busy_next;
   logic [RANKS-1:0] raa_pending_next;
   logic [RANKS-1:0][BANKS-1:0] decrement_pending_next;
   logic [BANKS-1:0][RANKS-1:0] sweeps_due;
@@ -876,7 +894,7 @@ module serpa_bank_table
   logic starved_next;
 
   always_comb begin
-    raa_pending_next = rfm_wanted | imt_reached;
+    rank_busy_next = rfm_wanted | imt_reached;
     hold_next = 1'b0;
     starved_next = 1'b0;
     for (int k = 0; k < BANKS; k++) begin
@@ -889,10 +907,10 @@ module serpa_bank_table
 
       words = buffer[k];
       activate_here = issue_activate && issue.bank == 2'(k);
-      raa_pending_next = raa_pending_next | sweep_pending[k];
+      rank_busy_next = rank_busy_next | sweep_pending[k];
       for (int e = 0; e < WORDS; e++)
         if (words[e].valid)
-          raa_pending_next[words[e].rank] = 1'b1;
+          rank_busy_next[words[e].rank] = 1'b1;
       sweeps_due[k] = sweep_pending[k] | sweep_start[k];
 
       // The hold is decided for the next cycle and must leave room for the ACTs granted in this
@@ -913,10 +931,21 @@ module serpa_bank_table
         starved_next = 1'b1;
     end
     if (issue_activate || issue_decrement_rank || issue_decrement_bank)
-      raa_pending_next[issue.rank] = 1'b1;
+      rank_busy_next[issue.rank] = 1'b1;
     for (int r = 0; r < RANKS; r++)
-      if (owed_next[r] != '0)
+      if (owed_next[r] != '0 || owed_rfm_next[r])
+        rank_busy_next[r] = 1'b1;
+
+    // An RFMab waits only for the RFM requests in flight and for the decrement of the last one,
+    // not for write-backs or refresh sweeps, which its own decrement waits for instead.
+    raa_pending_next = rfm_wanted | imt_reached | owed_rfm_next | owed_start_rfm;
+    for (int r = 0; r < RANKS; r++) begin
+      for (int k = 0; k < BANKS; k++)
+        if (sweep_pending[k][r] && decrement_imt[r])
+          raa_pending_next[r] = 1'b1;
+      if (issue_rfm && issue_decrement_rank && issue.rank == 3'(r))
         raa_pending_next[r] = 1'b1;
+    end
   end
 
   always_comb begin
@@ -929,18 +958,20 @@ module serpa_bank_table
         pending = sweeps_due[k];
         banks[k] = pending[r];
       end
-      decrement_pending_next[r] = banks | owed_next[r];
+      decrement_pending_next[r] = banks | owed_next[r] | {BANKS{owed_rfm_next[r]}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
       raa_pending <= '0;
+      rank_busy <= '0;
       decrement_pending <= '0;
       activate_hold <= 1'b0;
       buffer_nearly_full <= 1'b0;
     end else begin
       raa_pending <= raa_pending_next;
+      rank_busy <= rank_busy_next;
       decrement_pending <= decrement_pending_next;
       activate_hold <= hold_next || sweep_waiting != '0;
       buffer_nearly_full <= hold_next || starved_next;
