@@ -575,8 +575,9 @@ from there, but not from the end of initialization.
 The block can have up to four buffered bank-table updates per bank RAM. While
 updates wait to be written back, ``req_X_ready`` can drop for a few cycles at
 a time, and while a refresh or RFMab is swept into the bank table ACTs can be held for tens
-of cycles. A refresh does not wait for the sweep of the rank's
-last RFMab, and its own decrement follows that sweep. A write of CTRL, RAA_IMT or RAA_MMT that changes
+of cycles. A refresh waits for no buffered update or sweep of its rank, and an
+RFMab only for the sweep of the rank's last RFMab. The decrement of each
+follows the updates and sweeps before it. A write of CTRL, RAA_IMT or RAA_MMT that changes
 RFM_ENABLE or a threshold holds each rank's ACTs until every count of the rank
 has been compared with the new values, which takes up to about 130 cycles. No update is ever lost, whatever
 the mix of ACTs, PREs, precharge-alls and refreshes, so the bank state rules
@@ -917,7 +918,7 @@ holds the rank for T_RFM, so a rank takes an RFMab ahead of its refresh only
 until its stop point, P + 96 - T_RFM cycles after its last refresh. An RFMab
 still owed then makes the refresh due at once and follows it. A refresh
 also does not wait for the bank table to sweep the decrement of an earlier
-RFMab. ACTs are not stopped at the stop point. The DRAM timing rules put R
+RFMab or to write back the rank's updates. ACTs are not stopped at the stop point. The DRAM timing rules put R
 between a refresh and the next PREab, and the range keeps R + T_RFM within
 the interval, so after each refresh an owed RFMab still goes before the next
 stop point, and at the edge of the range a rank can take a refresh, an RFMab

@@ -393,8 +393,9 @@ point, P + 96 - tRFM cycles after its last refresh. An RFMab still owed then
 makes the refresh due at once, and the refresh goes first. ACTs do not stop
 there, so at the edge of the supported range a rank still takes its ACTs in
 the few cycles between tRFC and the stop. A refresh does not wait for the bank
-table to sweep the decrement of an earlier RFMab either. The bank table keeps the refresh's decrement until that sweep
-is done and holds the rank's ACTs meanwhile. Counting from each rank's own
+table to write back the rank's updates or to sweep the decrement of an earlier
+RFMab either, and neither does an RFMab. The bank table keeps the new decrement until the rank has no
+word left in its update buffers and holds the rank's ACTs meanwhile. Counting from each rank's own
 refresh, rather than from one timer for all ranks, keeps a late refresh from
 eating into the next interval, which matters at the edge of the supported
 range where only a few cycles after tRFC are left for ACTs. When refresh
