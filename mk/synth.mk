@@ -22,7 +22,9 @@ SYNTH_MACROS ?= fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x28 fakeram7_64x2
 # fractional drives (xp, x1p) that the platform leaves out are mapped here,
 # since they cut the cell area by about 16% and with it the outline. Repair
 # never picks them, so a cell on a critical path is sized up out of them.
-SYNTH_DONT_USE ?= DFFHQx4_* DFFASRHQNx1_*
+# The hold buffers (HB*) stay out: mapped as plain buffers they form chains
+# that the placer's timing-driven rebuffering walks for tens of minutes.
+SYNTH_DONT_USE ?= DFFHQx4_* DFFASRHQNx1_* HB*
 
 # ABC sees this load on every mapped output, about four gate inputs and their wire
 SYNTH_ABC_LOAD_FF ?= 3.9
