@@ -280,12 +280,14 @@ module serpa_refresh
         next.rfm_due = 1'b1;
 
       // Every count of the rank is rfm_level while the RFMs after initialization run, so the next
-      // one is owed at once. The bank table leaves these RFMs out of its sweeps.
+      // one is owed at once. The bank table leaves these RFMs out of its sweeps. No RFMab issues
+      // in the cycle that initialization ends, so the level after an RFMab is formed from the
+      // flops, off the path from init_end.
+      lowered = next.rfm_level > imt ? next.rfm_level - imt : 9'd0;
       if (init_end && timing.rfm_enable) begin
         next.rfm_due = 1'b1;
         next.rfm_level = {1'b0, timing.raa_mmt};
       end
-      lowered = next.rfm_level > imt ? next.rfm_level - imt : 9'd0;
 
       // A precharge counts until an ACT could have reopened the banks it closed, or a REF or a
       // training MRW has used it. Column commands and PREs to the other banks of a same-bank
@@ -366,10 +368,11 @@ module serpa_refresh
 
       // A refresh left due when REFRESH_ENABLE is cleared waits until it is set again. From the
       // stop a due refresh goes ahead of an owed RFMab, except during the RFMs after
-      // initialization.
+      // initialization. The registered rfm_chain keeps the level's compare off the path, and
+      // being a cycle late at the end of the sequence only delays the hold by a cycle.
       next = state_next[r];
       refresh_wanted = next.refresh_due && timing.refresh_enable;
-      refresh_ahead = refresh_wanted && (!next.rfm_due || (past_stop[r] && next.rfm_level == '0));
+      refresh_ahead = refresh_wanted && (!next.rfm_due || (past_stop[r] && !rfm_chain[r]));
       whole_rank = (next.rfm_due && !refresh_ahead) || (refresh_ahead && !timing.refresh_same_bank);
       one_bank = refresh_ahead && timing.refresh_same_bank;
       closed = next.closed_all
@@ -417,7 +420,7 @@ module serpa_refresh
       // A refresh does not wait for the sweep of an earlier RFMab, which the bank table queues.
       now = state[r];
       refresh_wanted = now.refresh_due && timing.refresh_enable;
-      refresh_ahead[r] = refresh_wanted && (!now.rfm_due || (past_stop[r] && now.rfm_level == '0));
+      refresh_ahead[r] = refresh_wanted && (!now.rfm_due || (past_stop[r] && !rfm_chain[r]));
       rfm_wanted[r] = now.rfm_due;
       target_bank[r] = now.next_bank;
       rank_sequence[r] = (now.rfm_due && !refresh_ahead[r]) || (refresh_ahead[r] && !timing.refresh_same_bank);
