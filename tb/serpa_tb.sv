@@ -3089,6 +3089,162 @@ module serpa_tb;
     end
   endtask
 
+  // Refresh policy cases, each from a core reset with its own registers. +case= picks one:
+  // rp_ab, rp_sb, sb_owed or ras_rcd. A timing value below 0 keeps the reset value.
+  task automatic policy_restart(input int ctrl, input int refi, input int rfc, input int rfcsb, input int rfm,
+                                input int imt, input int mmt, input int rcd, input int ras, input int rp,
+                                input int rtp, input int wrp);
+    int address [16];
+    int value [16];
+    restart_core();
+    address = '{REG_T_REFI_LO, REG_T_REFI_HI, REG_T_RFC_LO, REG_T_RFC_HI, REG_T_RFM_LO, REG_T_RFM_HI, REG_T_RFCSB,
+                REG_RAA_IMT, REG_RAA_MMT, REG_RAA_REF_DEC, REG_T_RCD, REG_T_RAS, REG_T_RP, REG_T_RTP, REG_T_WRP,
+                REG_CTRL};
+    value = '{refi & 8'hff, refi >> 8, rfc & 8'hff, rfc >> 8, rfm & 8'hff, rfm >> 8, rfcsb, imt, mmt, 32, rcd, ras,
+              rp, rtp, wrp, ctrl};
+    for (int i = 0; i < 16; i++) begin
+      if (value[i] >= 0) begin
+        write_after_reset(address[i], value[i]);
+      end
+    end
+    load_config();
+    wait_init();
+  endtask
+
+  logic policy_tracing;
+  longint policy_start;
+
+  task automatic policy_trace(input int rank);
+    while (policy_tracing) begin
+      @(posedge clk);
+      if (command_a_valid && command_a.rank == 3'(rank) && command_a.kind != KIND_NONE) begin
+        $display("trace A rank %0d: %0d %s group %0d bank %0d", rank, command_a_cycle, command_a.kind.name(),
+                 command_a.group, command_a.bank);
+      end
+    end
+  endtask
+
+  // Row misses to rank 0, banks 1 to 3, of A until cycle stop, with the driver queue kept a few deep
+  task automatic policy_stream(input longint stop);
+    int group;
+    int bank;
+    while (cycle < stop) begin
+      if (queued_a < 4) begin
+        group = random_below(8);
+        bank = 1 + random_below(3);
+        send(0, make_request(0, 1'b0, 0, group, bank, row_of(0, 0, group, bank, random_below(8)), random_below(2048),
+                             1'b0, 1'b0), 1);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_refresh_policy();
+    string name;
+    longint owed_since;
+    longint owed_longest;
+    name = "rp_ab";
+    void'($value$plusargs("case=%s", name));
+    policy_tracing = 1'b1;
+    case (name)
+      // T_REFI 600, T_RFC 319, T_RFM 321: T_RFM + T_RFC is P + 40, T_RFM is at most P / 2 + 40, and
+      // the stop point is 375. T_RP 54 with T_RCD, T_RAS, T_RTP and T_WRP at 2, RAA_IMT 1. A read to
+      // rank 2 every 300 cycles.
+      "rp_ab": begin
+        policy_restart(8'h03, 600, 319, -1, 321, 1, 3, 2, 2, 54, 2, 2);
+        fork
+          policy_trace(2);
+          begin
+            for (int i = 0; i < 12; i++) begin
+              send(0, make_request(0, 1'b0, 2, i % 8, 1, row_of(0, 2, i % 8, 1, i % 4), 8 * i, 1'b0, 1'b0), 300);
+            end
+            wait_drain(12000);
+            policy_tracing = 1'b0;
+          end
+        join
+      end
+      // REFRESH_SAME_BANK, T_REFI 520, T_RFCSB 71, T_RFM 99: T_RFM + T_RFCSB is P + 40, and the stop
+      // point is 127. T_RP 54 with T_RCD, T_RAS, T_RTP and T_WRP at 2, RAA_IMT 1.
+      "rp_sb": begin
+        policy_restart(8'h07, 520, -1, 71, 99, 1, 3, 2, 2, 54, 2, 2);
+        fork
+          policy_trace(2);
+          begin
+            for (int i = 0; i < 12; i++) begin
+              send(0, make_request(0, 1'b0, 2, i % 8, 1, row_of(0, 2, i % 8, 1, i % 4), 8 * i, 1'b0, 1'b0), 300);
+            end
+            wait_drain(12000);
+            policy_tracing = 1'b0;
+          end
+        join
+      end
+      // REFRESH_SAME_BANK at the reset values, RFM off. Row misses to banks 1 to 3 of rank 0; once
+      // a REFsb of bank 0 of rank 0 has run its T_RFCSB, one read to bank 0 of rank 0, and the
+      // stream goes on for another 600 cycles.
+      "sb_owed": begin
+        policy_restart(8'h05, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1);
+        wait_cycles(1000);
+        owed_longest = 0;
+        owed_since = NEVER;
+        fork
+          begin
+            while (policy_tracing) begin
+              @(posedge clk);
+              if (dut.u_subch_a.decrement_pending[0][0] && owed_since == NEVER) begin
+                owed_since = cycle;
+              end
+              if (!dut.u_subch_a.decrement_pending[0][0] && owed_since != NEVER) begin
+                if (cycle - owed_since > owed_longest) begin
+                  owed_longest = cycle - owed_since;
+                end
+                owed_since = NEVER;
+              end
+            end
+          end
+          begin
+            fork
+              policy_stream(cycle + 6000);
+              begin
+                while (!(u_protocol_a.last_kind[0] == KIND_REF_SB && u_protocol_a.next_refsb_bank[0] == 1 &&
+                         u_protocol_a.last_time[0] > cycle - 50)) begin
+                  @(posedge clk);
+                end
+                policy_start = u_protocol_a.last_time[0];
+                $display("sb_owed: REFsb of bank 0 of rank 0 at %0d", policy_start);
+                while (cycle <= policy_start + 110) begin
+                  @(posedge clk);
+                end
+                send(0, make_request(0, 1'b0, 0, 5, 0, row_of(0, 0, 5, 0, 1), 'h100, 1'b0, 1'b0), 1);
+                $display("sb_owed: read to rank 0 group 5 bank 0 sent at %0d", cycle);
+                while (cycle <= policy_start + 700) begin
+                  @(posedge clk);
+                end
+              end
+            join_any
+            disable fork;
+            wait_drain(8000);
+            policy_tracing = 1'b0;
+          end
+        join
+        $display("sb_owed: longest hold of bank 0 of rank 0 by a decrement %0d cycles", owed_longest);
+      end
+      // RAA_IMT 1 and T_RAS equal to T_RCD (13), one read to rank 2 after the RFMs of the initialization.
+      "ras_rcd": begin
+        policy_restart(8'h03, -1, -1, -1, -1, 1, 3, -1, 13, -1, -1, -1);
+        fork
+          policy_trace(2);
+          begin
+            send(0, make_request(0, 1'b0, 2, 3, 1, row_of(0, 2, 3, 1, 0), 'h40, 1'b0, 1'b0), 1200);
+            send(0, make_request(0, 1'b1, 2, 3, 1, row_of(0, 2, 3, 1, 1), 'h48, 1'b0, 1'b0), 1);
+            wait_drain(8000);
+            policy_tracing = 1'b0;
+          end
+        join
+      end
+      default: error_at(cycle, {"unknown case ", name});
+    endcase
+  endtask
+
   // A WR to bank 0 of rank 2, group 6, row 5 on an idle sub-channel, then a RD or WR to bank 1 or
   // bank 0 of that group, offered 30 to 62 cycles after the WR left the pins. T_WTR_L and
   // T_CCD_L_WR are 63 in the first pass and 61 in the second, beyond the bank spacings that the
@@ -3289,6 +3445,7 @@ module serpa_tb;
       "ring_read_reset": test_ring_read_reset();
       "raa_limit": test_raa_limit();
       "refresh_rfm": test_refresh_rfm();
+      "refresh_policy": test_refresh_policy();
       "write_spacing": test_write_spacing();
       "replay": ;
       default: error_at(0, {"unknown test ", test});
