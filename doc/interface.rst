@@ -574,8 +574,9 @@ from there, but not from the end of initialization.
 
 The block can have up to four buffered bank-table updates per bank RAM. While
 updates wait to be written back, ``req_X_ready`` can drop for a few cycles at
-a time, and while a refresh or RFMab is swept into the bank table ACTs can be held for tens
-of cycles. A refresh waits for no buffered update or sweep of its rank, and an
+a time, and while the decrement of a refresh or RFMab waits for the bank
+table, the requests to the banks that it covers can be held for tens of
+cycles. For a REFsb these are bank BA of every bank group of the rank. A refresh waits for no buffered update or sweep of its rank, and an
 RFMab only for the sweep of the rank's last RFMab. The decrement of each
 follows the updates and sweeps before it. A write of CTRL, RAA_IMT or RAA_MMT that changes
 RFM_ENABLE or a threshold holds each rank's ACTs until every count of the rank
@@ -918,11 +919,13 @@ holds the rank for T_RFM, so a rank takes an RFMab ahead of its refresh only
 until its stop point, P + 96 - T_RFM cycles after its last refresh. An RFMab
 still owed then makes the refresh due at once and follows it. A refresh
 also does not wait for the bank table to sweep the decrement of an earlier
-RFMab or to write back the rank's updates. ACTs are not stopped at the stop point. The DRAM timing rules put R
-between a refresh and the next PREab, and the range keeps R + T_RFM within
-the interval, so after each refresh an owed RFMab still goes before the next
-stop point, and at the edge of the range a rank can take a refresh, an RFMab
-and an ACT in each interval. The ACT's column command can still go ahead of
+RFMab or to write back the rank's updates. ACTs are not stopped at the stop
+point. An RFMab that a refresh went ahead of goes next, before the rank's
+next refresh, even when it comes past the next stop point. It needs R after
+the refresh for its PREab and then T_RP, so the next refresh comes at most
+R + T_RP + T_RFM and a few cycles of offers after the last one, which the
+range keeps within the interval bound. At the edge of the range a rank can
+thus take a refresh, an RFMab and an ACT in each interval. The ACT's column command can still go ahead of
 the PREab, as "Order between requests" describes. The block counts these
 points in steps of eight cycles, so each comes up to 8 cycles either side of
 the figure. For example, with REFRESH_SAME_BANK set and T_REFI at 520, T_RFM

@@ -394,8 +394,11 @@ makes the refresh due at once, and the refresh goes first. ACTs do not stop
 there, so at the edge of the supported range a rank still takes its ACTs in
 the few cycles between tRFC and the stop. A refresh does not wait for the bank
 table to write back the rank's updates or to sweep the decrement of an earlier
-RFMab either, and neither does an RFMab. The bank table keeps the new decrement until the rank has no
-word left in its update buffers and holds the rank's ACTs meanwhile. Counting from each rank's own
+RFMab either, and an RFMab waits only for the sweep of the rank's last RFMab.
+The bank table keeps the new decrement until no buffered word of the rank
+could meet it, and holds the requests to the banks it covers meanwhile. An
+RFMab that a refresh went ahead of goes next, before the next refresh, even
+past the stop point, so that a large tRP cannot push it out for good. Counting from each rank's own
 refresh, rather than from one timer for all ranks, keeps a late refresh from
 eating into the next interval, which matters at the edge of the supported
 range where only a few cycles after tRFC are left for ACTs. When refresh

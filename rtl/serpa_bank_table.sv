@@ -253,11 +253,14 @@ module serpa_bank_table
 
   assign scan_wanted = scan_active ? ~scan_done : '0;
 
-  // Owed decrements. A REF or RFMab may issue while its rank still has words buffered or a sweep
-  // pending, so that neither waits for the write-backs. Its decrement then waits here, with the
-  // rank's ACTs held, and its sweep starts once the rank has no word left in any buffer, an owed
-  // RFMab's first. Until then the counts are higher than the DRAM's, which is safe. RFMs are not
-  // offered while an RFM decrement is owed or swept, so at most one of each kind waits.
+  // Owed decrements. A REF or RFMab issues whatever its rank has buffered, so that neither waits
+  // for the write-backs. Its decrement waits here, with the ACTs to its banks held, and its sweep
+  // starts once no buffered word could meet it. An owed RFMab's sweep starts once the rank has no
+  // word in any buffer, ahead of refresh sweeps. A refresh's sweep of RAM k starts once RAM k holds
+  // no word of the rank and no other sweep of the rank runs or waits to load, so ACTs to the other
+  // banks of a same-bank refresh cannot hold it off. The amount of every loaded word of the rank
+  // then follows decrement_imt. RFMs are not offered while an RFM decrement is owed or swept, so
+  // at most one of those waits.
   logic [RANKS-1:0][BANKS-1:0] owed;
   logic [RANKS-1:0][BANKS-1:0] owed_next;
   logic [RANKS-1:0] owed_rfm;
@@ -266,48 +269,54 @@ module serpa_bank_table
   logic [RANKS-1:0] owed_start_rfm;
   logic [RANKS-1:0] rank_busy;
   logic [BANKS-1:0][RANKS-1:0] sweep_start;
-  logic issue_owed;
 
   always_comb begin
     logic [RANKS-1:0] rank_loaded;
+    logic [RANKS-1:0] rank_swept;
+    logic [BANKS-1:0][RANKS-1:0] ram_loaded;
     logic [BANKS-1:0] issue_banks;
 
     rank_loaded = '0;
+    rank_swept = '0;
+    ram_loaded = '0;
     for (int k = 0; k < BANKS; k++) begin
-      rank_loaded = rank_loaded | sweep_pending[k];
+      rank_swept = rank_swept | sweep_pending[k];
       for (int e = 0; e < WORDS; e++)
-        if (buffer[k][e].valid)
-          rank_loaded[buffer[k][e].rank] = 1'b1;
+        if (buffer[k][e].valid) begin
+          ram_loaded[k][buffer[k][e].rank] = 1'b1;
+          if (buffer[k][e].swept)
+            rank_swept[buffer[k][e].rank] = 1'b1;
+        end
+      rank_loaded = rank_loaded | ram_loaded[k];
     end
+    rank_loaded = rank_loaded | rank_swept;
 
     owed_next = owed;
     owed_rfm_next = owed_rfm;
     sweep_start = '0;
     for (int r = 0; r < RANKS; r++) begin
       owed_start_rfm[r] = owed_rfm[r] && !rank_loaded[r];
-      owed_start[r] = !rank_loaded[r] && (owed_rfm[r] || owed[r] != '0);
+      owed_start[r] = owed_start_rfm[r];
       if (owed_start_rfm[r]) begin
         for (int k = 0; k < BANKS; k++)
           sweep_start[k][r] = 1'b1;
         owed_rfm_next[r] = 1'b0;
-      end else if (owed_start[r]) begin
+      end else if (!owed_rfm[r] && !rank_swept[r]) begin
         for (int k = 0; k < BANKS; k++)
-          sweep_start[k][r] = owed[r][k];
-        owed_next[r] = '0;
+          if (owed[r][k] && !ram_loaded[k][r]) begin
+            sweep_start[k][r] = 1'b1;
+            owed_next[r][k] = 1'b0;
+            owed_start[r] = 1'b1;
+          end
       end
     end
 
     for (int k = 0; k < BANKS; k++)
-      issue_banks[k] = issue_decrement_rank || (issue_decrement_bank && issue.bank == 2'(k));
-    issue_owed = rank_loaded[issue.rank] || owed[issue.rank] != '0 || owed_rfm[issue.rank];
-    if (issue_owed && issue_rfm)
+      issue_banks[k] = issue_decrement_bank && issue.bank == 2'(k) || issue.command == CMD_REF_ALL;
+    if (issue.valid && issue_rfm)
       owed_rfm_next[issue.rank] = owed_rfm_next[issue.rank] || issue_decrement_rank;
-    else if (issue_owed)
+    else if (issue.valid)
       owed_next[issue.rank] = owed_next[issue.rank] | issue_banks;
-    else
-      for (int k = 0; k < BANKS; k++)
-        if (issue_banks[k])
-          sweep_start[k][issue.rank] = 1'b1;
 
     if (flush) begin
       owed_next = '0;
@@ -402,7 +411,6 @@ module serpa_bank_table
       logic [RANKS-1:0] pending;
       logic [27:0] read_word;
       logic activate_here;
-      logic decrement_here;
       logic [WORDS-1:0] word_hit;
       logic [WORDS-1:0] word_bump;
       logic [WORDS-1:0] free;
@@ -432,7 +440,6 @@ module serpa_bank_table
       pending = sweep_pending[k];
       read_word = ram_read_data[k];
       activate_here = issue_activate && issue.bank == 2'(k);
-      decrement_here = issue_decrement_rank || (issue_decrement_bank && issue.bank == 2'(k));
       word_hit = issue_hit[k];
       word_bump = bump[k];
 
@@ -720,7 +727,7 @@ module serpa_bank_table
 
   serpa_clock_gate u_decrement_kind_gate (
     .clk(clk),
-    .enable(flush || issue_decrement_rank || issue_decrement_bank || owed_start != '0),
+    .enable(flush || owed_start != '0),
     .scan_en(scan_en),
     .gated_clk(decrement_kind_clk)
   );
@@ -732,8 +739,6 @@ module serpa_bank_table
       for (int r = 0; r < RANKS; r++)
         if (owed_start[r])
           decrement_imt[r] <= owed_start_rfm[r];
-      if ((issue_decrement_rank || issue_decrement_bank) && !issue_owed)
-        decrement_imt[issue.rank] <= issue_rfm;
     end
   end
 

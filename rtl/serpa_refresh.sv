@@ -211,6 +211,7 @@ module serpa_refresh
   typedef struct packed {
     logic refresh_due;
     logic rfm_due;
+    logic rfm_passed;
     logic closed_all;
     logic closed_bank;
     logic [1:0] closed_bank_index;
@@ -303,11 +304,14 @@ module serpa_refresh
           next.closed_bank = issue_precharge_bank;
           next.closed_bank_index = issue.bank;
         end
-        if (issue_refresh_all || issue_refresh_bank)
+        if (issue_refresh_all || issue_refresh_bank) begin
           next.refresh_due = 1'b0;
+          next.rfm_passed = next.rfm_due;
+        end
         if (issue_refresh_bank)
           next.next_bank = issue.bank + 2'd1;
         if (issue_rfm) begin
+          next.rfm_passed = 1'b0;
           next.rfm_due = lowered >= imt && imt != 9'd0;
           next.rfm_level = next.rfm_due ? lowered : 9'd0;
         end
@@ -368,11 +372,13 @@ module serpa_refresh
 
       // A refresh left due when REFRESH_ENABLE is cleared waits until it is set again. From the
       // stop a due refresh goes ahead of an owed RFMab, except during the RFMs after
-      // initialization. The registered rfm_chain keeps the level's compare off the path, and
-      // being a cycle late at the end of the sequence only delays the hold by a cycle.
+      // initialization and for an RFMab that the last refresh went ahead of, which goes next
+      // whatever the stop. Reading the flops keeps the level's compare and the issue record off
+      // the path, and a flag a cycle late only delays the hold by a cycle.
       next = state_next[r];
       refresh_wanted = next.refresh_due && timing.refresh_enable;
-      refresh_ahead = refresh_wanted && (!next.rfm_due || (past_stop[r] && !rfm_chain[r]));
+      refresh_ahead = refresh_wanted
+        && (!next.rfm_due || (past_stop[r] && !rfm_chain[r] && !state[r].rfm_passed));
       whole_rank = (next.rfm_due && !refresh_ahead) || (refresh_ahead && !timing.refresh_same_bank);
       one_bank = refresh_ahead && timing.refresh_same_bank;
       closed = next.closed_all
@@ -420,7 +426,7 @@ module serpa_refresh
       // A refresh does not wait for the sweep of an earlier RFMab, which the bank table queues.
       now = state[r];
       refresh_wanted = now.refresh_due && timing.refresh_enable;
-      refresh_ahead[r] = refresh_wanted && (!now.rfm_due || (past_stop[r] && !rfm_chain[r]));
+      refresh_ahead[r] = refresh_wanted && (!now.rfm_due || (past_stop[r] && !rfm_chain[r] && !now.rfm_passed));
       rfm_wanted[r] = now.rfm_due;
       target_bank[r] = now.next_bank;
       rank_sequence[r] = (now.rfm_due && !refresh_ahead[r]) || (refresh_ahead[r] && !timing.refresh_same_bank);

@@ -3089,8 +3089,7 @@ module serpa_tb;
     end
   endtask
 
-  // Refresh policy cases, each from a core reset with its own registers. +case= picks one:
-  // rp_ab, rp_sb, sb_owed or ras_rcd. A timing value below 0 keeps the reset value.
+  // core reset with its own refresh registers, a timing value below 0 keeping the reset value
   task automatic policy_restart(input int ctrl, input int refi, input int rfc, input int rfcsb, input int rfm,
                                 input int imt, input int mmt, input int rcd, input int ras, input int rp,
                                 input int rtp, input int wrp);
@@ -3111,138 +3110,25 @@ module serpa_tb;
     wait_init();
   endtask
 
-  logic policy_tracing;
-  longint policy_start;
-
-  task automatic policy_trace(input int rank);
-    while (policy_tracing) begin
-      @(posedge clk);
-      if (command_a_valid && command_a.rank == 3'(rank) && command_a.kind != KIND_NONE) begin
-        $display("trace A rank %0d: %0d %s group %0d bank %0d", rank, command_a_cycle, command_a.kind.name(),
-                 command_a.group, command_a.bank);
-      end
+  // An RFMab that a refresh went ahead of, at the edge of the supported range with T_RP at 54:
+  // after the refresh the RFMab needs R and T_RP, past the stop point, and must still go before
+  // the next refresh. A read to rank 2 every 300 cycles, each owing an RFMab (RAA_IMT 1).
+  task automatic policy_reads();
+    for (int i = 0; i < 12; i++) begin
+      send(0, make_request(0, 1'b0, 2, i % 8, 1, row_of(0, 2, i % 8, 1, i % 4), 8 * i, 1'b0, 1'b0), 300);
     end
-  endtask
-
-  // Row misses to rank 0, banks 1 to 3, of A until cycle stop, with the driver queue kept a few deep
-  task automatic policy_stream(input longint stop);
-    int group;
-    int bank;
-    while (cycle < stop) begin
-      if (queued_a < 4) begin
-        group = random_below(8);
-        bank = 1 + random_below(3);
-        send(0, make_request(0, 1'b0, 0, group, bank, row_of(0, 0, group, bank, random_below(8)), random_below(2048),
-                             1'b0, 1'b0), 1);
-      end
-      @(posedge clk);
-    end
+    wait_drain(12000);
   endtask
 
   task automatic test_refresh_policy();
-    string name;
-    longint owed_since;
-    longint owed_longest;
-    name = "rp_ab";
-    void'($value$plusargs("case=%s", name));
-    policy_tracing = 1'b1;
-    case (name)
-      // T_REFI 600, T_RFC 319, T_RFM 321: T_RFM + T_RFC is P + 40, T_RFM is at most P / 2 + 40, and
-      // the stop point is 375. T_RP 54 with T_RCD, T_RAS, T_RTP and T_WRP at 2, RAA_IMT 1. A read to
-      // rank 2 every 300 cycles.
-      "rp_ab": begin
-        policy_restart(8'h03, 600, 319, -1, 321, 1, 3, 2, 2, 54, 2, 2);
-        fork
-          policy_trace(2);
-          begin
-            for (int i = 0; i < 12; i++) begin
-              send(0, make_request(0, 1'b0, 2, i % 8, 1, row_of(0, 2, i % 8, 1, i % 4), 8 * i, 1'b0, 1'b0), 300);
-            end
-            wait_drain(12000);
-            policy_tracing = 1'b0;
-          end
-        join
-      end
-      // REFRESH_SAME_BANK, T_REFI 520, T_RFCSB 71, T_RFM 99: T_RFM + T_RFCSB is P + 40, and the stop
-      // point is 127. T_RP 54 with T_RCD, T_RAS, T_RTP and T_WRP at 2, RAA_IMT 1.
-      "rp_sb": begin
-        policy_restart(8'h07, 520, -1, 71, 99, 1, 3, 2, 2, 54, 2, 2);
-        fork
-          policy_trace(2);
-          begin
-            for (int i = 0; i < 12; i++) begin
-              send(0, make_request(0, 1'b0, 2, i % 8, 1, row_of(0, 2, i % 8, 1, i % 4), 8 * i, 1'b0, 1'b0), 300);
-            end
-            wait_drain(12000);
-            policy_tracing = 1'b0;
-          end
-        join
-      end
-      // REFRESH_SAME_BANK at the reset values, RFM off. Row misses to banks 1 to 3 of rank 0; once
-      // a REFsb of bank 0 of rank 0 has run its T_RFCSB, one read to bank 0 of rank 0, and the
-      // stream goes on for another 600 cycles.
-      "sb_owed": begin
-        policy_restart(8'h05, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1);
-        wait_cycles(1000);
-        owed_longest = 0;
-        owed_since = NEVER;
-        fork
-          begin
-            while (policy_tracing) begin
-              @(posedge clk);
-              if (dut.u_subch_a.decrement_pending[0][0] && owed_since == NEVER) begin
-                owed_since = cycle;
-              end
-              if (!dut.u_subch_a.decrement_pending[0][0] && owed_since != NEVER) begin
-                if (cycle - owed_since > owed_longest) begin
-                  owed_longest = cycle - owed_since;
-                end
-                owed_since = NEVER;
-              end
-            end
-          end
-          begin
-            fork
-              policy_stream(cycle + 6000);
-              begin
-                while (!(u_protocol_a.last_kind[0] == KIND_REF_SB && u_protocol_a.next_refsb_bank[0] == 1 &&
-                         u_protocol_a.last_time[0] > cycle - 50)) begin
-                  @(posedge clk);
-                end
-                policy_start = u_protocol_a.last_time[0];
-                $display("sb_owed: REFsb of bank 0 of rank 0 at %0d", policy_start);
-                while (cycle <= policy_start + 110) begin
-                  @(posedge clk);
-                end
-                send(0, make_request(0, 1'b0, 0, 5, 0, row_of(0, 0, 5, 0, 1), 'h100, 1'b0, 1'b0), 1);
-                $display("sb_owed: read to rank 0 group 5 bank 0 sent at %0d", cycle);
-                while (cycle <= policy_start + 700) begin
-                  @(posedge clk);
-                end
-              end
-            join_any
-            disable fork;
-            wait_drain(8000);
-            policy_tracing = 1'b0;
-          end
-        join
-        $display("sb_owed: longest hold of bank 0 of rank 0 by a decrement %0d cycles", owed_longest);
-      end
-      // RAA_IMT 1 and T_RAS equal to T_RCD (13), one read to rank 2 after the RFMs of the initialization.
-      "ras_rcd": begin
-        policy_restart(8'h03, -1, -1, -1, -1, 1, 3, -1, 13, -1, -1, -1);
-        fork
-          policy_trace(2);
-          begin
-            send(0, make_request(0, 1'b0, 2, 3, 1, row_of(0, 2, 3, 1, 0), 'h40, 1'b0, 1'b0), 1200);
-            send(0, make_request(0, 1'b1, 2, 3, 1, row_of(0, 2, 3, 1, 1), 'h48, 1'b0, 1'b0), 1);
-            wait_drain(8000);
-            policy_tracing = 1'b0;
-          end
-        join
-      end
-      default: error_at(cycle, {"unknown case ", name});
-    endcase
+    // all-bank: T_REFI 600, T_RFC 319, T_RFM 321, so T_RFM + T_RFC is P + 40 and the stop is 375
+    policy_restart(8'h03, 600, 319, -1, 321, 1, 3, 2, 2, 54, 2, 2);
+    policy_reads();
+
+    // same-bank: T_REFI 520, T_RFCSB 71, T_RFM 99, so T_RFM + T_RFCSB is P + 40 and the stop is 127
+    policy_restart(8'h07, 520, -1, 71, 99, 1, 3, 2, 2, 54, 2, 2);
+    policy_reads();
+    $display("refresh policy: RFMab A %0d, B %0d", rfms_a, rfms_b);
   endtask
 
   // A WR to bank 0 of rank 2, group 6, row 5 on an idle sub-channel, then a RD or WR to bank 1 or
@@ -3424,7 +3310,11 @@ module serpa_tb;
         write_register(REG_BANK_WAIT_LIMIT, 8'h40);
         test_ring_read_reset();
       end
-      "training": test_training();
+      "training": begin
+        test_training();
+        reseed(29);
+        test_refresh_policy();
+      end
       "tracker": test_tracker();
       "turnaround": begin
         test_turnaround();
