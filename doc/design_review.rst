@@ -384,7 +384,43 @@ Findings
        as P + 56 - tRFM, against 72 and P + 48 - tRFM in the RTL, and did not
        say that the points are counted in steps of eight cycles.
      - Both documents give 72, P + 48 - tRFM and the step, and the window at
-       the edge of the range as 2 to 16 cycles.
+       the edge of the range as 2 to 16 cycles. The points changed again
+       with the fixes of DR-26 to DR-28 (stop point P + 96 - tRFM), and both
+       documents give the new ones.
+     - this table
+   * - DR-30
+     - high
+     - The stop point of the DR-26 to DR-28 fixes, at the edge of the range
+       with a large T_RP: T_REFI 600, T_RFC 319, T_RFM 321, T_RP 54, T_RCD,
+       T_RAS, T_RTP and T_WRP at 2, RAA_IMT 1, one read to rank 2 every 300
+       cycles. The REFab went ahead of the owed RFMab at the stop point. The
+       RFMab then needed T_RFC for its PREab and T_RP, which took it past the
+       next stop point, so the next REFab went first again, every 373 cycles.
+       No RFMab issued and 9 reads never did. Same-bank refresh (T_REFI 520,
+       T_RFCSB 71, T_RFM 99) did the same.
+     - An RFMab that a refresh went ahead of goes next, before the rank's
+       next refresh, whatever the stop point. The next refresh then comes at
+       most R + T_RP + T_RFM and the offers after the last one, within
+       P + 128 over the range (SERPA-SCH interface, Registers, the refresh
+       limits).
+     - ``test=training``, which ends with both cases; the RTL before the fix
+       fails them
+   * - DR-31
+     - medium
+     - The documents said that an owed decrement holds the rank's ACTs. The
+       RTL held every request to the banks concerned, row hits included, and
+       started a same-bank refresh's sweep only once the rank had no word in
+       any of the four update buffers, which ACTs to the rank's other banks
+       could put off for long. No bound was shown missed.
+     - The sweep of an owed refresh decrement starts per bank RAM, once that
+       RAM holds no word of the rank. The interface says that the requests
+       to the banks concerned are held.
+     - reading only, no bench case
+   * - DR-32
+     - low
+     - The plan said that an RFMab does not wait for the sweep of the rank's
+       last RFMab, which the RTL and the interface have it do.
+     - The plan says that it waits for that sweep only.
      - this table
 
 The review also recomputed these parts of the plan and found them sound: the
@@ -400,4 +436,5 @@ Their cases were worked through the RTL as it stood, which already held for
 DR-16, for DR-19 except for a write made after a short reset, and for
 DR-15 except for the write-to-write spacing. DR-26 to DR-29 come from a review
 of the per-rank refresh intervals and the bounded sweeps, worked on the RTL as
-it stands, with a bench of the reviewer's own.
+it stands, with a bench of the reviewer's own. DR-30 to DR-32 come from the
+same kind of review of the fixes of DR-26 to DR-28.
