@@ -360,8 +360,10 @@ Findings
        refresh's decrement until that sweep is done and holds the rank's ACTs
        meanwhile (SERPA-SCH interface, section Bank table and refresh).
      - ``test=refresh``, sweeps case: RAA_IMT 1 and RAA_MMT 3, full queues
-       of row misses over 64 banks for 12,000 cycles, longest interval 595
-       cycles. The RTL before the fix fails it three times, at up to 744
+       of row misses over 64 banks for 12,000 cycles, longest interval 663
+       cycles, the latest RFMab 6 cycles inside its deadline. The RTL before
+       the fix fails it three times, at up to 744. The case depends on its
+       seed, and another seed gave no miss on that RTL
    * - DR-28
      - medium
      - CTRL written from 0x01 to 0x03 at reset values: the stop point moves,
@@ -372,11 +374,11 @@ Findings
        relaxes its deadline on any CTRL write, which hides the miss.
      - The intervals restart only when REFRESH_ENABLE is set or
        REFRESH_SAME_BANK or T_REFI changes. A write of RFM_ENABLE or T_RFM
-       moves only the RFMab point, and the intervals run on. The checker
+       moves only the stop point, and the intervals run on. The checker
        relaxes its interval deadline only after the writes that restart the
        intervals, to twice the bound from the write.
      - ``test=refresh``, CTRL set from 0x01 to 0x03 after two REFabs of every
-       rank, longest interval 3,097 cycles against 3,248. The RTL before the
+       rank, longest interval 3,184 cycles against 3,248. The RTL before the
        fix fails it with 3,680
    * - DR-29
      - medium
