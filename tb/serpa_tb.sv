@@ -3089,6 +3089,233 @@ module serpa_tb;
     end
   endtask
 
+  // RAA blocks, the stop point and the RFM turn, each case from a core reset with its own registers
+  task automatic test_raa_ranks();
+    mmt_block_lifted();
+    refresh_ahead_at_stop();
+    rfm_turns();
+  endtask
+
+  // next command of either kind to a rank of one sub-channel, NEVER if none within the limit
+  task automatic wait_rank_command(input int side, input int rank, input kind_t first, input kind_t second,
+                                   input int limit, output kind_t kind, output longint issued);
+    longint deadline;
+    logic valid;
+    command_t command;
+    deadline = cycle + limit;
+    kind = KIND_NONE;
+    issued = NEVER;
+    while (issued == NEVER && cycle < deadline) begin
+      @(posedge clk);
+      valid = side == 0 ? command_a_valid : command_b_valid;
+      command = side == 0 ? command_a : command_b;
+      if (valid && command.rank == rank && (command.kind == first || command.kind == second)) begin
+        kind = command.kind;
+        issued = side == 0 ? command_a_cycle : command_b_cycle;
+      end
+    end
+  endtask
+
+  // RFM only, with RAA_IMT and RAA_MMT both 1 and T_RFM 60, so that every ACT takes its bank to
+  // RAA_MMT and blocks it until an RFMab brings the count back to 0. Three rounds of three reads
+  // and a write to four banks of rank 2 on A and rank 5 on B, each to a closed bank, so every
+  // request needs an ACT that is possible only once the RFMab of the ACT before has lifted the
+  // block. The oldest request must get its column command within the progress bound.
+  task automatic mmt_block_lifted();
+    int rank;
+    restart_refresh_case(8'h02, 3120, 236, 60, 1, 1, 32);
+    progress_errors = 0;
+    progress_watching = 1'b1;
+    fork
+      watch_progress();
+      begin
+        @(posedge clk);
+        for (int round = 0; round < 3 && drained(); round++) begin
+          for (int k = 0; k < 4; k++) begin
+            for (int side = 0; side < 2; side++) begin
+              rank = side == 0 ? 2 : 5;
+              send(side, make_request(side, k == 3, rank, 2 * k + round % 2, k,
+                                      row_of(side, rank, 2 * k + round % 2, k, round), 8 * k, 1'b0, 1'b0), 1);
+            end
+          end
+          drain_case(4 * progress_limit);
+        end
+        progress_watching = 1'b0;
+      end
+    join
+    $display("RAA_MMT block: %0d progress errors against %0d cycles", progress_errors, progress_limit);
+
+    // A block left stuck is reset, so that the end of the run does not wait for it.
+    if (!drained()) begin
+      restart_refresh_case(8'h03, 3120, 236, 236, 32, 96, 32);
+    end
+  endtask
+
+  // T_REFI 600, T_RFC 120, T_RFM 320 and RAA_IMT 1, so every ACT owes an RFMab and a rank's stop
+  // point is 376 cycles (P + 96 - T_RFM) after its last REFab, within 8 either way. A read to a
+  // rank offered 400 to 480 cycles after its REFab takes its ACT past the stop point, so the
+  // REFab must go ahead of the owed RFMab and come within T_REFI + 128 of the last one. Had the
+  // RFMab gone first, it would hold the rank for T_RFM and the REFab would come near 800.
+  task automatic refresh_ahead_at_stop();
+    restart_refresh_case(8'h03, 600, 120, 320, 1, 1, 32);
+    fork
+      stop_point_trial(0, 1, 400);
+      stop_point_trial(0, 4, 440);
+      stop_point_trial(0, 6, 480);
+      stop_point_trial(1, 3, 400);
+      stop_point_trial(1, 0, 440);
+      stop_point_trial(1, 7, 480);
+    join
+    drain_case(4000);
+  endtask
+
+  task automatic stop_point_trial(input int side, input int rank, input int offset);
+    string name;
+    int stop;
+    int limit;
+    longint refreshed;
+    longint activated;
+    longint next_time;
+    kind_t kind;
+    name = $sformatf("%s rank %0d", side == 0 ? "A" : "B", rank);
+
+    // stop point, and the step of eight it is counted in
+    stop = 600 + 96 - 320 + 8;
+    limit = u_protocol_a.refresh_limit();
+    wait_rank_command(side, rank, KIND_REF_AB, KIND_REF_AB, 3 * limit, kind, refreshed);
+    if (refreshed == NEVER) begin
+      error_at(cycle, $sformatf("stop point, %s: no REFab", name));
+      return;
+    end
+    while (cycle < refreshed + offset) begin
+      @(posedge clk);
+    end
+    send(side, make_request(side, 1'b0, rank, rank, 2, row_of(side, rank, rank, 2, 1), 'h80, 1'b0, 1'b0), 1);
+    wait_rank_command(side, rank, KIND_ACT, KIND_REF_AB, limit, kind, activated);
+    if (kind != KIND_ACT || activated - refreshed < stop) begin
+      error_at(cycle, $sformatf("stop point, %s: the ACT did not come between the stop point and the REFab", name));
+      return;
+    end
+    wait_rank_command(side, rank, KIND_REF_AB, KIND_RFM_AB, limit, kind, next_time);
+    $display("stop point, %s: REFab at 0, ACT at %0d, then %s at %0d", name, activated - refreshed,
+             kind_name(kind, 1'b0), next_time - refreshed);
+    if (kind != KIND_REF_AB) begin
+      error_at(next_time, $sformatf("stop point, %s: the RFMab owed from the ACT went ahead of the refresh", name));
+    end else if (next_time - refreshed > limit) begin
+      error_at(next_time, $sformatf("stop point, %s: REFab interval %0d cycles, bound %0d", name,
+                                    next_time - refreshed, limit));
+    end
+  endtask
+
+  // RFM only, with RAA_IMT and RAA_MMT 1 and T_RFM 20. Each ACT takes its bank's count to 1, which
+  // asks for one RFMab to the rank within 128 cycles, and the RFMab takes the count back to 0, so
+  // every RFMab after the initialization answers an ACT of its rank. The bank table takes the
+  // ranks that ask in turn from the last one served. A walk of single reads moves the request from
+  // every rank to every other rank, over each offset of the turn, and then reads offered to three
+  // ranks at once make several ranks ask together, at every rotation.
+  task automatic rfm_turns();
+    longint deadline;
+    restart_refresh_case(8'h02, 3120, 236, 20, 1, 1, 32);
+    deadline = cycle + 2000;
+    while (!initial_rfms_done() && cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_cycles(60);
+    rfm_answers_watching = 1'b1;
+    fork
+      watch_rfm_answers();
+      begin
+        fork
+          rfm_turn_traffic(0);
+          rfm_turn_traffic(1);
+        join
+        drain_case(4000);
+        rfm_answers_watching = 1'b0;
+      end
+    join
+    $display("RFM turns: RFMab %0d and %0d, %0d and %0d without an ACT ahead", rfm_answers[0], rfm_answers[1],
+             rfm_unasked[0], rfm_unasked[1]);
+  endtask
+
+  // RFMabs with no ACT of their rank since its last RFMab, counted for each sub-channel
+  logic rfm_answers_watching;
+  longint rfm_answers [2];
+  longint rfm_unasked [2];
+
+  task automatic watch_rfm_answers();
+    logic asked [2][8];
+    logic valid;
+    command_t command;
+    for (int side = 0; side < 2; side++) begin
+      rfm_answers[side] = 0;
+      rfm_unasked[side] = 0;
+      for (int r = 0; r < 8; r++) begin
+        asked[side][r] = 1'b0;
+      end
+    end
+    while (rfm_answers_watching) begin
+      @(posedge clk);
+      for (int side = 0; side < 2; side++) begin
+        valid = side == 0 ? command_a_valid : command_b_valid;
+        command = side == 0 ? command_a : command_b;
+        if (valid && command.kind == KIND_ACT) begin
+          asked[side][command.rank] = 1'b1;
+        end
+        if (valid && command.kind == KIND_RFM_AB) begin
+          rfm_answers[side] = rfm_answers[side] + 1;
+          if (!asked[side][command.rank]) begin
+            rfm_unasked[side] = rfm_unasked[side] + 1;
+            error_at(side == 0 ? command_a_cycle : command_b_cycle,
+                     $sformatf("%s: RFMab to rank %0d with every count of the rank below RAA_IMT",
+                               side == 0 ? "A" : "B", command.rank));
+          end
+          asked[side][command.rank] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // One read to a closed bank of a rank, and the wait for the rank's RFMab
+  task automatic rfm_turn_step(input int side, input int rank, input int step);
+    kind_t kind;
+    longint issued;
+    send(side, make_request(side, 1'b0, rank, step % 8, step % 4, row_of(side, rank, step % 8, step % 4, step % 8),
+                            8 * (step % 64), 1'b0, 1'b0), 1);
+    wait_rank_command(side, rank, KIND_RFM_AB, KIND_RFM_AB, 1000, kind, issued);
+    if (issued == NEVER) begin
+      error_at(cycle, $sformatf("%s: no RFMab to rank %0d after its ACT", side == 0 ? "A" : "B", rank));
+    end
+  endtask
+
+  // The walk goes round each coset of the ranks at each offset, so that every rank follows every
+  // other one. Then ranks r, r + 3 and r + 5 ask at once, offered in three orders.
+  task automatic rfm_turn_traffic(input int side);
+    int cosets;
+    int step;
+    int ranks [3];
+    step = 0;
+    for (int offset = 1; offset < 8; offset++) begin
+      cosets = offset % 2 == 1 ? 1 : (offset == 4 ? 4 : 2);
+      for (int first = 0; first < cosets; first++) begin
+        for (int k = 0; k <= 8 / cosets; k++) begin
+          rfm_turn_step(side, (first + offset * k) % 8, step);
+          step = step + 1;
+        end
+      end
+    end
+
+    for (int r = 0; r < 8; r++) begin
+      ranks = '{r, (r + 3) % 8, (r + 5) % 8};
+      for (int i = 0; i < 3; i++) begin
+        send(side, make_request(side, 1'b0, ranks[(i + r) % 3], i, r % 4,
+                                row_of(side, ranks[(i + r) % 3], i, r % 4, step % 8), 0, 1'b0, 1'b0), 1);
+      end
+      step = step + 1;
+      drain_case(2000);
+      wait_cycles(40);
+    end
+  endtask
+
   // A WR to bank 0 of rank 2, group 6, row 5 on an idle sub-channel, then a RD or WR to bank 1 or
   // bank 0 of that group, offered 30 to 62 cycles after the WR left the pins. T_WTR_L and
   // T_CCD_L_WR are 63 in the first pass and 61 in the second, beyond the bank spacings that the
@@ -3281,6 +3508,7 @@ module serpa_tb;
       "bank_group": begin
         test_bank_group();
         test_write_spacing();
+        test_raa_ranks();
       end
       "refresh_bounds": test_refresh_bounds();
       "refresh_progress": test_refresh_progress();
@@ -3290,6 +3518,7 @@ module serpa_tb;
       "raa_limit": test_raa_limit();
       "refresh_rfm": test_refresh_rfm();
       "write_spacing": test_write_spacing();
+      "raa_ranks": test_raa_ranks();
       "replay": ;
       default: error_at(0, {"unknown test ", test});
     endcase
