@@ -537,7 +537,10 @@ it is followed by the PREab and REFab, and the RFMab comes within 248 cycles
 of the REFab.
 
 With RFM_ENABLE clear the counts are kept and none of these rules applies,
-but RFMabs already owed still go out.
+but RFMabs already owed still go out. An RFMab goes only to a rank that owes
+one under these rules, or in the sequence after a core reset (see "Resets"),
+so a rank with no ACT since its last RFMab and no count at RAA_IMT or more
+gets none.
 
 The rules hold for the counts as they stand. When RFM_ENABLE is set, or
 RAA_IMT or RAA_MMT changes, every count is compared with the new values, so a

@@ -805,7 +805,9 @@ module serpa_bank_table
   end
 
   // RAA thresholds, checked in the cycle after an ACT, a refresh decrement or the scan reaches the
-  // count. A count left at RAA_IMT by a decrement, as after a core reset, asks for one more RFM.
+  // count. A count left at RAA_IMT by a decrement, as after a core reset, asks for one more RFM. A
+  // count seen while the rank's RFM decrement is owed asks for none, since the RFMab came after
+  // its ACT and the sweep checks every count of the rank again once the decrement is taken.
   logic [BANKS:0] check_valid;
   logic [BANKS:0][8:0] check_count;
   logic [BANKS:0][2:0] check_rank;
@@ -826,7 +828,7 @@ module serpa_bank_table
     mmt_reached = '0;
     for (int i = 0; i <= BANKS; i++)
       if (check_valid[i] && timing.rfm_enable) begin
-        if (check_count[i] != 9'd0
+        if (check_count[i] != 9'd0 && !owed_rfm[check_rank[i]]
             && (check_count[i] >= {1'b0, timing.raa_imt} || check_count[i] >= {1'b0, timing.raa_mmt}))
           imt_reached[check_rank[i]] = 1'b1;
         if (check_count[i] >= {1'b0, timing.raa_mmt})
