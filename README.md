@@ -27,22 +27,31 @@ test that failed before its mend: a ring read met by a core reset was answered
 set or a threshold lowered; T_WTR_L and T_CCD_L_WR above 60 were not kept for a
 request that arrived after the write (the command window is now 59 deep); REFab
 intervals and RFMab deadlines were missed under load; and refresh and RFM could
-stop a sub-channel's column commands for good. The refresh unit now counts each
-rank's interval from its own refresh (doc/plan.rst, Refresh and training). All
-twelve bench runs pass on it. Run r19 (runs/r19-mended-rtl-placement.rst)
-took it through the clock tree: 107,736 synthesized cells without buffers and
-ties, within the 110,000 limit, but a die of 36,844 um2 at 52% utilization,
-over the goal of 35,600 um2, and a clock tree over 350 ps of insertion and 80
-ps of skew by the tree builder's estimate, with setup 23 ps short after its
-repair. These are the next layout's work.
-A review of the new refresh scheme found three faults that are not mended yet
-(doc/design_review.rst, DR-26 to DR-28): at the edge of the supported range
-with RAA_IMT at 1 a request can wait for good, a refresh that waits for an
-RFMab's sweep can miss its interval, and setting RFM_ENABLE restarts the
-intervals late. Mutants 10, 22, 30, 94, 95 and 105 survive on this RTL. Both
-revisions must be laid out and signed off again, with the second revision's
-script rerun on the new base database; the ECO scripts in eco/ are unchanged
-and ran at commit 3e843d6 for release 1.0.
+stop a sub-channel's column commands for good. The refresh unit counts each
+rank's interval from its own refresh. Two reviews of that scheme found six more
+faults (doc/design_review.rst, DR-26 to DR-28 and DR-30 to DR-32), now mended:
+an owed RFMab still goes ahead of a due refresh, but only until a stop point
+P + 96 - T_RFM cycles after the rank's last refresh, after which the refresh
+goes first and the RFMab follows it; ACTs are no longer stopped ahead of a
+refresh; refreshes and RFMabs no longer wait for the bank table's write-backs;
+and a write of RFM_ENABLE or T_RFM no longer restarts the intervals. All
+twelve bench runs pass, and each new case fails on the RTL before its mend.
+
+Synthesis now also maps the fractional-drive cells (`xp`, `x1p`) that the
+platform's own flow leaves out, which brings the cells to 13,996 um2 and the
+die to 240.192 x 133.380 um (32,037 um2), within the goal of 35,600 um2 that
+the mends had pushed to 36,844 um2 (run r19). Run r20
+(runs/r20-refresh-fixes-and-small-cells.rst) took commit 1108608, which lacks
+only the DR-30 and DR-31 fixes, through global routing: no overflow, and the
+clock tree within 350 ps and 80 ps by the project's check, but setup at SS
+126 ps short before the global-route repair and 204 ps short after it, on
+the pick's paths, against 44 ps and 12 ps at r19. The weak cells cost that
+slack, and closing it (or giving up part of the area gain) is the next
+layout's work. Both revisions must still be laid out and signed off with
+`make signoff`; the eco/ scripts are unchanged and ran at commit 3e843d6 for
+release 1.0. On commit 1108608 mutants 10, 21, 23, 27, 94 and 106 survived;
+10, 23 and 94 are the survivors of release 1.0 renumbered, and 21, 27 and 106
+now have bench checks that kill them when the mutation is applied by hand.
 
 Open items of release 1.0:
 
