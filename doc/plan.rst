@@ -594,8 +594,10 @@ recorded with the first placement in runs/.
 
 Synthesis maps to every logic cell of the library, the fractional drives
 (``xp`` and ``x1p``) included, which the platform's own flow leaves out to ease
-routing. On the RTL of run r20 they bring the synthesized cell area from
-16,390 to 13,977 um2. Placement repair never picks them, so a weak cell on a
+routing. On the RTL after run r20 they bring the synthesized cell area from
+16,588 to 14,063 um2, and the cells without buffers and ties from 110,629 to
+106,830. The hold buffers stay out of synthesis, since ABC would use them as
+plain buffers. Placement repair never picks them, so a weak cell on a
 slow path is sized up out of them, and the routing of the smaller outline is
 checked in the run records.
 

@@ -183,3 +183,12 @@ stages that measure them exist.
      -
      - 107,736 (synthesized, without buffers and ties)
      - 16,390 (synthesized cells)
+   * - r20
+     - refresh fixes and fractional-drive cells (commit 1108608) to global route; die 240.2 x 133.4 um (32,037 um2); detailed route stopped
+     - -126.0 before global-route repair, -203.6 after it
+     - -37.4 before, -0.6 after
+     - 20.5 (SS), 7.5 (FF), after global-route repair
+     - 0
+     -
+     - 106,030 (synthesized, without buffers and ties)
+     - 13,967 (synthesized cells)

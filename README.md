@@ -38,9 +38,11 @@ and a write of RFM_ENABLE or T_RFM no longer restarts the intervals. All
 twelve bench runs pass, and each new case fails on the RTL before its mend.
 
 Synthesis now also maps the fractional-drive cells (`xp`, `x1p`) that the
-platform's own flow leaves out, which brings the cells to 13,996 um2 and the
-die to 240.192 x 133.380 um (32,037 um2), within the goal of 35,600 um2 that
-the mends had pushed to 36,844 um2 (run r19). Run r20
+platform's own flow leaves out. On the current RTL that brings the cells from
+16,588 to 14,063 um2 and the count from 110,629 (over the limit of 110,000) to
+106,830 synthesized cells without buffers and ties. Run r20's die was
+240.192 x 133.380 um (32,037 um2) on 13,967 um2 of cells, within the goal of
+35,600 um2 that the mends had pushed to 36,844 um2 (run r19). Run r20
 (runs/r20-refresh-fixes-and-small-cells.rst) took commit 1108608, which lacks
 only the DR-30 and DR-31 fixes, through global routing: no overflow, and the
 clock tree within 350 ps and 80 ps by the project's check, but setup at SS
