@@ -274,41 +274,67 @@ module serpa_bank_table
     logic [RANKS-1:0] rank_loaded;
     logic [RANKS-1:0] rank_swept;
     logic [BANKS-1:0][RANKS-1:0] ram_loaded;
+    logic [RANKS-1:0][BANKS-1:0] start_by_rank;
     logic [BANKS-1:0] issue_banks;
 
+    // Rows are copied to vectors before a bit is picked, as the four-state simulator takes no
+    // two variable indices on one packed array.
     rank_loaded = '0;
     rank_swept = '0;
-    ram_loaded = '0;
     for (int k = 0; k < BANKS; k++) begin
-      rank_swept = rank_swept | sweep_pending[k];
+      update_t [WORDS-1:0] words;
+      logic [RANKS-1:0] loaded_row;
+
+      words = buffer[k];
+      loaded_row = '0;
       for (int e = 0; e < WORDS; e++)
-        if (buffer[k][e].valid) begin
-          ram_loaded[k][buffer[k][e].rank] = 1'b1;
-          if (buffer[k][e].swept)
-            rank_swept[buffer[k][e].rank] = 1'b1;
+        if (words[e].valid) begin
+          loaded_row[words[e].rank] = 1'b1;
+          if (words[e].swept)
+            rank_swept[words[e].rank] = 1'b1;
         end
-      rank_loaded = rank_loaded | ram_loaded[k];
+      ram_loaded[k] = loaded_row;
+      rank_loaded = rank_loaded | loaded_row;
+      rank_swept = rank_swept | sweep_pending[k];
     end
     rank_loaded = rank_loaded | rank_swept;
 
     owed_next = owed;
     owed_rfm_next = owed_rfm;
-    sweep_start = '0;
     for (int r = 0; r < RANKS; r++) begin
+      logic [BANKS-1:0] owed_row;
+      logic [BANKS-1:0] go;
+
+      owed_row = owed[r];
+      go = '0;
       owed_start_rfm[r] = owed_rfm[r] && !rank_loaded[r];
       owed_start[r] = owed_start_rfm[r];
       if (owed_start_rfm[r]) begin
-        for (int k = 0; k < BANKS; k++)
-          sweep_start[k][r] = 1'b1;
+        go = '1;
         owed_rfm_next[r] = 1'b0;
       end else if (!owed_rfm[r] && !rank_swept[r]) begin
-        for (int k = 0; k < BANKS; k++)
-          if (owed[r][k] && !ram_loaded[k][r]) begin
-            sweep_start[k][r] = 1'b1;
-            owed_next[r][k] = 1'b0;
-            owed_start[r] = 1'b1;
-          end
+        for (int k = 0; k < BANKS; k++) begin
+          logic [RANKS-1:0] loaded_row;
+
+          loaded_row = ram_loaded[k];
+          go[k] = owed_row[k] && !loaded_row[r];
+        end
+        owed_next[r] = owed_row & ~go;
+        owed_start[r] = go != '0;
       end
+      start_by_rank[r] = go;
+    end
+
+    for (int k = 0; k < BANKS; k++) begin
+      logic [RANKS-1:0] start_row;
+
+      for (int r = 0; r < RANKS; r++) begin
+        logic [BANKS-1:0] go;
+
+        go = start_by_rank[r];
+        start_row[r] = go[k];
+      end
+      sweep_start[k] = start_row;
     end
 
     for (int k = 0; k < BANKS; k++)
@@ -947,9 +973,13 @@ module serpa_bank_table
     // not for write-backs or refresh sweeps, which its own decrement waits for instead.
     raa_pending_next = rfm_wanted | imt_reached | owed_rfm_next | owed_start_rfm;
     for (int r = 0; r < RANKS; r++) begin
-      for (int k = 0; k < BANKS; k++)
-        if (sweep_pending[k][r] && decrement_imt[r])
+      for (int k = 0; k < BANKS; k++) begin
+        logic [RANKS-1:0] pending_row;
+
+        pending_row = sweep_pending[k];
+        if (pending_row[r] && decrement_imt[r])
           raa_pending_next[r] = 1'b1;
+      end
       if (issue_rfm && issue_decrement_rank && issue.rank == 3'(r))
         raa_pending_next[r] = 1'b1;
     end
