@@ -51,9 +51,11 @@ the pick's paths, against 44 ps and 12 ps at r19. The weak cells cost that
 slack, and closing it (or giving up part of the area gain) is the next
 layout's work. Both revisions must still be laid out and signed off with
 `make signoff`; the eco/ scripts are unchanged and ran at commit 3e843d6 for
-release 1.0. On commit 1108608 mutants 10, 21, 23, 27, 94 and 106 survived;
-10, 23 and 94 are the survivors of release 1.0 renumbered, and 21, 27 and 106
-now have bench checks that kill them when the mutation is applied by hand.
+release 1.0. On commit 1108608 mutants 10, 21, 23, 27, 94 and 106 survived.
+The bench now has checks that kill 21, 27 and 106 (shown with each mutation
+applied by hand), and on commit 4d1fc5b only 10, 24 and 94 survive, the
+survivors of release 1.0 under new numbers. The check that kills 106 reads the
+interface's rule that an RFMab goes only to a rank that owes one.
 
 Open items of release 1.0:
 
@@ -126,7 +128,7 @@ The test command, which CI runs through `.ci/run`, is `bash .ci/run`: it runs
 `signoff run signoff/serpa_sch.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with scan stitching (`make place`), the floorplan
 check (`make check-floorplan`) and `signoff run --early` on the placed database
-(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. On the mended RTL the function checks alone took 20 minutes with eight jobs (run r19), with the bench's twelve runs now 61 s in all, and `bash .ci/run` on a fresh clone of b421d25 with an empty home folder took 21.3 minutes, all four groups passing. Open items stand in signoff/pending, each with its
+(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. On the mended RTL the function checks alone took 20 minutes with eight jobs (run r19), with the bench's twelve runs now 61 s in all, and `bash .ci/run` on a fresh clone of b421d25 with an empty home folder took 21.3 minutes, all four groups passing. On a fresh clone of 4d1fc5b it took 23.5 minutes (1,407 s), all four groups passing, with the bench's twelve runs at 63 s in all and global placement at about 12 minutes. Open items stand in signoff/pending, each with its
 figure; rows without a colon are the project's own checks.
 
 ## Documents
