@@ -42,7 +42,9 @@ platform's own flow leaves out. On the current RTL that brings the cells from
 16,588 to 14,063 um2 and the count from 110,629 (over the limit of 110,000) to
 106,830 synthesized cells without buffers and ties. Run r20's die was
 240.192 x 133.380 um (32,037 um2) on 13,967 um2 of cells, within the goal of
-35,600 um2 that the mends had pushed to 36,844 um2 (run r19). Run r20
+35,600 um2 that the mends had pushed to 36,844 um2 (run r19). The CI trial's
+placement of commit 4d1fc5b gave the same die at 51.9% utilization and a
+worst setup slack of -3.9 ps at detailed placement. Run r20
 (runs/r20-refresh-fixes-and-small-cells.rst) took commit 1108608, which lacks
 only the DR-30 and DR-31 fixes, through global routing: no overflow, and the
 clock tree within 350 ps and 80 ps by the project's check, but setup at SS
@@ -128,7 +130,7 @@ The test command, which CI runs through `.ci/run`, is `bash .ci/run`: it runs
 `signoff run signoff/serpa_sch.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with scan stitching (`make place`), the floorplan
 check (`make check-floorplan`) and `signoff run --early` on the placed database
-(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. On the mended RTL the function checks alone took 20 minutes with eight jobs (run r19), with the bench's twelve runs now 61 s in all, and `bash .ci/run` on a fresh clone of b421d25 with an empty home folder took 21.3 minutes, all four groups passing. On a fresh clone of 4d1fc5b it took 23.5 minutes (1,407 s), all four groups passing, with the bench's twelve runs at 63 s in all and global placement at about 12 minutes. Open items stand in signoff/pending, each with its
+(`make signoff-early`). On this machine it took 14.9 minutes in run r16 and 12.9 minutes on a fresh clone of commit 28d71eb (run r17) and 18.5 minutes on a fresh clone of be49a43 (run r18), all four groups passing. On the mended RTL the function checks alone took 20 minutes with eight jobs (run r19), with the bench's twelve runs now 61 s in all, and `bash .ci/run` on a fresh clone of b421d25 with an empty home folder took 21.3 minutes, all four groups passing. On a fresh clone of 4d1fc5b it took 23.5 minutes (1,407 s), all four groups passing, with the bench's twelve runs at 63 s in all and global placement at 411 s. Open items stand in signoff/pending, each with its
 figure; rows without a colon are the project's own checks.
 
 ## Documents
