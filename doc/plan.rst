@@ -321,7 +321,7 @@ the time its word arrives, counting the word of the ACT in C4 and the ACT that
 may be granted in the same cycle, so the hold rises with one free word left. A
 REF or RFM does not write its eight words per RAM at once. It marks its rank for
 a sweep that takes one word at a time, only while at least three words are free,
-and the rank's ACTs and its next refresh wait until the sweep has passed. Pending
+and the requests to the banks that it covers wait until the sweep has passed. Pending
 sweeps, RFM requests and write-backs are each taken in turn from the one after
 the last served, so no rank waits behind the others for good. While a sweep runs,
 ACTs are held as long as one of their words is in its buffer, and once 32 cycles

@@ -13,9 +13,9 @@ foreach row [$block getRows] {
   }
 }
 
-# Keep the pin side of every macro free for the hold buffers that the macro
-# inputs will need. These blockages must be removed before hold repair. Each
-# band stops at the endcaps beside the macro, and the rows and taps run on
+# Keep logic off the pin side of every macro, to leave room near it for the
+# hold buffers that the macro inputs will need. The blockages stay in every
+# later stage, and hold is repaired with them in place. Each band stops at the endcaps beside the macro, and the rows and taps run on
 # under it, so it is cut around those taps too.
 proc subtract {pieces box} {
   set kept {}
