@@ -2544,7 +2544,8 @@ module serpa_tb;
   // Requests of one sub-channel until cycle stop, with the driver queue kept a few deep, so that a
   // gap_limit of 1 keeps the block's queues full. 30% are writes. Patterns: 0 bank 1 of random
   // ranks and groups over rows 0 to 3, 1 row misses over 8 rows to 32 banks, 2 half row hits to
-  // 48 banks, 3 row misses over 8 rows to 64 banks. Bank k is rank k % 8, group k / 8.
+  // 48 banks, 3 row misses over 8 rows to 64 banks, 4 half row hits to 64 banks. Bank k is
+  // rank k % 8, group k / 8.
   logic case_traffic_stop;
 
   task automatic refresh_case_traffic(input int side, input int pattern, input longint stop, input int gap_limit,
@@ -2571,7 +2572,7 @@ module serpa_tb;
             bank = 1;
             variant = random_below(4);
           end
-          2: begin
+          2, 4: begin
             if (random_below(2) == 1) begin
               current[slot] = (current[slot] + 1 + random_below(3)) % 4;
             end
@@ -2587,7 +2588,7 @@ module serpa_tb;
     end
   endtask
 
-  // Longest REFab interval of each sub-channel, from the second REFab of a rank on, and the
+  // Longest refresh interval of each sub-channel, from the second refresh of a rank on, and the
   // latest RFMab against the protocol checker's deadline (0 or less is in time)
   logic case_watching;
   longint case_interval [2];
@@ -2620,7 +2621,7 @@ module serpa_tb;
           deadline = side == 0 ? u_protocol_a.rfm_deadline[r] : u_protocol_b.rfm_deadline[r];
           if (time_of != seen[side][r]) begin
             seen[side][r] = time_of;
-            if (kind == KIND_REF_AB) begin
+            if (kind == KIND_REF_AB || kind == KIND_REF_SB) begin
               if (last_refresh[side][r] != NEVER && time_of - last_refresh[side][r] > case_interval[side]) begin
                 case_interval[side] = time_of - last_refresh[side][r];
               end
@@ -3420,6 +3421,129 @@ module serpa_tb;
     end
   endtask
 
+  // Same-bank refresh cases, each from a core reset with its own registers
+
+  // CTRL 0x05 with T_REFI 270, T_RFC 13 and T_RFCSB 17, the shortest interval that the supported
+  // range allows with that T_RFC (P 67, bound 195). Each REFsb holds the requests to its banks
+  // until the bank table has swept its decrement, so a rank that falls due again right after its
+  // REFsb can starve them. Reads and writes at 10% load, half row hits over 64 banks, must all be
+  // served within the progress bound. The traffic stops at the first progress error.
+  task automatic test_same_bank_short_interval();
+    int address [6];
+    int value [6];
+    longint refreshes_before [2];
+    longint stop;
+    restart_core();
+    address = '{REG_T_RFC_LO, REG_T_RFC_HI, REG_T_RFCSB, REG_T_REFI_LO, REG_T_REFI_HI, REG_CTRL};
+    value = '{13, 0, 17, 270 & 8'hff, 270 >> 8, 8'h05};
+    for (int i = 0; i < 6; i++) begin
+      write_after_reset(address[i], value[i]);
+    end
+    load_config();
+    wait_init();
+    wait_cycles(1500);
+
+    refreshes_before[0] = refreshes_a;
+    refreshes_before[1] = refreshes_b;
+    stop = cycle + 6000;
+    progress_errors = 0;
+    case_traffic_stop = 1'b0;
+    progress_watching = 1'b1;
+    case_watching = 1'b1;
+    fork
+      watch_progress();
+      watch_refresh_case();
+      begin
+        @(posedge clk);
+        fork
+          refresh_case_traffic(0, 4, stop, 19, 0);
+          refresh_case_traffic(1, 4, stop, 19, 0);
+          begin
+            wait (progress_errors > 0 || cycle >= stop);
+            case_traffic_stop = 1'b1;
+          end
+        join
+        drain_case(4000);
+        progress_watching = 1'b0;
+        case_watching = 1'b0;
+      end
+    join
+    $display("short same-bank interval: %0d progress errors against %0d cycles, REFsb %0d and %0d, longest interval %0d and %0d against %0d",
+             progress_errors, progress_limit, refreshes_a - refreshes_before[0], refreshes_b - refreshes_before[1],
+             case_interval[0], case_interval[1], u_protocol_a.refresh_limit());
+
+    // A block left stuck is reset, so that the end of the run does not wait for it.
+    if (!drained()) begin
+      restart_refresh_case(8'h03, 3120, 236, 236, 32, 96, 32);
+    end
+  endtask
+
+  // CTRL 0x05 with T_REFI 1,325 (P 331, bound 459) and T_RFCSB 90, and short bank timings, so
+  // that full queues to the 32 banks of rank 7 alone send a command to the rank in nearly every
+  // cycle. A due REFsb must still go first, and the protocol checkers hold every interval.
+  task automatic test_same_bank_busy_rank();
+    int address [15];
+    int value [15];
+    longint refreshes_before [2];
+    longint stop;
+    restart_core();
+    address = '{REG_T_RCD, REG_T_RP, REG_T_RAS, REG_T_RTP, REG_T_WRP, REG_T_FAW, REG_T_CCD_L, REG_T_WTR_S,
+                REG_T_WTR_L, REG_T_RTW, REG_T_CCD_L_WR, REG_T_RFCSB, REG_T_REFI_LO, REG_T_REFI_HI, REG_CTRL};
+    value = '{5, 2, 6, 2, 10, 9, 2, 2, 5, 5, 5, 90, 1325 & 8'hff, 1325 >> 8, 8'h05};
+    for (int i = 0; i < 15; i++) begin
+      write_after_reset(address[i], value[i]);
+    end
+    load_config();
+    wait_init();
+    wait_cycles(1000);
+
+    refreshes_before[0] = refreshes_a;
+    refreshes_before[1] = refreshes_b;
+    stop = cycle + 3000;
+    case_watching = 1'b1;
+    fork
+      watch_refresh_case();
+      begin
+        fork
+          busy_rank_traffic(0, stop);
+          busy_rank_traffic(1, stop);
+        join
+        drain_case(8000);
+        case_watching = 1'b0;
+      end
+    join
+    $display("busy rank: REFsb %0d and %0d, longest interval %0d and %0d against %0d",
+             refreshes_a - refreshes_before[0], refreshes_b - refreshes_before[1], case_interval[0],
+             case_interval[1], u_protocol_a.refresh_limit());
+    if (refreshes_a == refreshes_before[0] || refreshes_b == refreshes_before[1]) begin
+      error_at(cycle, "busy rank: no REFsb under the traffic");
+    end
+  endtask
+
+  // Full rate to rank 7, two rows a bank: 69% reads, 29% to the row last asked of the bank and
+  // 5% with auto-precharge
+  task automatic busy_rank_traffic(input int side, input longint stop);
+    int group;
+    int bank;
+    int current [32];
+    for (int k = 0; k < 32; k++) begin
+      current[k] = 0;
+    end
+    while (cycle < stop) begin
+      if ((side == 0 ? queued_a : queued_b) < 4) begin
+        group = random_below(8);
+        bank = random_below(4);
+        if (random_below(100) >= 29) begin
+          current[4 * group + bank] = 1 - current[4 * group + bank];
+        end
+        send(side, make_request(side, random_below(100) >= 69, 7, group, bank,
+                                row_of(side, 7, group, bank, current[4 * group + bank]), random_below(2048),
+                                random_below(100) < 5, 1'b0), 1);
+      end
+      @(posedge clk);
+    end
+  endtask
+
   // end of run
 
   task automatic require_work(input string what, input longint count);
@@ -3512,7 +3636,11 @@ module serpa_tb;
       end
       "idle_hit": test_idle_hit();
       "same_address": run_stream("same_address");
-      "bank_contention": test_bank_contention();
+      "bank_contention": begin
+        test_bank_contention();
+        reseed(43);
+        test_same_bank_busy_rank();
+      end
       "miss_then_hit": begin
         run_stream("miss_then_hit");
         window_sweep();
@@ -3542,7 +3670,11 @@ module serpa_tb;
         reseed(29);
         test_refresh_policy();
       end
-      "tracker": test_tracker();
+      "tracker": begin
+        test_tracker();
+        reseed(37);
+        test_same_bank_short_interval();
+      end
       "turnaround": begin
         test_turnaround();
         test_starvation();
@@ -3566,6 +3698,8 @@ module serpa_tb;
       "refresh_policy": test_refresh_policy();
       "write_spacing": test_write_spacing();
       "raa_ranks": test_raa_ranks();
+      "same_bank_short_interval": test_same_bank_short_interval();
+      "same_bank_busy_rank": test_same_bank_busy_rank();
       "replay": ;
       default: error_at(0, {"unknown test ", test});
     endcase
