@@ -424,6 +424,33 @@ Findings
        last RFMab, which the RTL and the interface have it do.
      - The plan says that it waits for that sweep only.
      - this table
+   * - DR-33
+     - high
+     - Same-bank refresh at the shortest interval of the range: T_RFC 13,
+       T_RFCSB 17, T_REFI 270 (P = 67), reads and writes at 10% load to 64
+       banks. A rank fell due 72 cycles before its interval ended, which is
+       at once when P is under 72, so every rank took a PREsb and a REFsb
+       every 31 to 35 cycles. The sweeps of their decrements fell behind,
+       the requests to the banks concerned were held for good, and no column
+       command issued after cycle 19,253.
+     - Below P = 288 a rank falls due P / 4 before its interval ends, in
+       place of 72 cycles, so it is refreshed about once an interval.
+     - ``test=tracker``, which ends with the case; the RTL before the fix
+       fails its progress and drain checks
+   * - DR-34
+     - high
+     - Same-bank refresh with full-rate traffic to the other banks of the
+       due rank: T_RFCSB 90, T_REFI 1,325 (P = 331), requests to the 32 banks
+       of rank 7 only. The pick refuses a refresh offer in the cycle after a
+       grant to its rank, and the refresh unit offers nothing in the cycle of
+       such a grant, so the PREsb needed two cycles in a row without a
+       command to the rank. REFsbs came up to 138 cycles past the bound of
+       P + 128.
+     - While a same-bank refresh offers its PREsb or REFsb, every entry of
+       the rank is held, so the rank goes quiet and the offer is granted
+       within a few cycles.
+     - ``test=bank_contention``, which ends with the case; the RTL before
+       the fix fails its interval check
 
 The review also recomputed these parts of the plan and found them sound: the
 256 banks in four 64-word RAMs of 28 bits, the 46-bit payload and 21-bit tracker
@@ -439,4 +466,5 @@ DR-16, for DR-19 except for a write made after a short reset, and for
 DR-15 except for the write-to-write spacing. DR-26 to DR-29 come from a review
 of the per-rank refresh intervals and the bounded sweeps, worked on the RTL as
 it stands, with a bench of the reviewer's own. DR-30 to DR-32 come from the
-same kind of review of the fixes of DR-26 to DR-28.
+same kind of review of the fixes of DR-26 to DR-28, and DR-33 and DR-34 from
+one of same-bank refresh after those fixes.

@@ -445,7 +445,8 @@ Where requests meet on one resource, the outcome is:
      - the refresh or RFMab goes first once due, and the request waits for
        T_RFC or T_RFM. Column commands to the rank can still go ahead of the
        PREab of a REFab or RFMab until T_RCD + 4 cycles after the rank's last
-       ACT
+       ACT. Requests to the rank's other banks wait for a same-bank refresh
+       only in the cycles in which its PREsb or REFsb is offered
    * - a refresh and an RFMab of one rank
      - the RFMab goes first, except that an RFMab still owed at the rank's
        stop point follows the refresh (see "Bank table and refresh")
@@ -574,6 +575,12 @@ supported range allows with that T_RFM, rank 0 takes its RFMabs 6, 242 and
 takes its last RFMab at 499 and its first REFab at 735. Each REFab comes
 T_RFM after the rank's last RFMab, well within the interval of 520 cycles
 from there, but not from the end of initialization.
+
+Each rank's first interval is staggered: the rank in place p of the order 0,
+2, 4, 6, 1, 3, 5, 7 counts it as if its last refresh had come (7 - p) / 8 x
+(P - L) cycles before the interval's start, which moves its first refresh and
+its stop point as much earlier. Here P is T_REFI, or T_REFI / 4 with
+REFRESH_SAME_BANK set, and L is 72, or P / 4 when P is below 288.
 
 The block can have up to four buffered bank-table updates per bank RAM. While
 updates wait to be written back, ``req_X_ready`` can drop for a few cycles at

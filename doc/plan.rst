@@ -385,9 +385,12 @@ buffer. The busy timers then keep the pick away from the rank, or from bank k of
 every bank group, until tRFC, tRFM or tRFCsb has passed.
 
 Each rank counts the cycles since its own last refresh, and the refresh falls
-due 72 cycles before the interval (tREFI, or tREFI / 4 for same-bank refresh)
+due 72 cycles before the interval P (tREFI, or tREFI / 4 for same-bank refresh)
 runs out, which leaves room for the PREab, tRP and the count's step of eight
-cycles. An RFMab that the rank owes goes ahead of a due refresh and pushes it
+cycles. Below 288 cycles the lead is P / 4 instead. A fixed lead would make a
+same-bank rank with P near 64 due again right after its refresh, and its REFsbs
+would come several times an interval, faster than the bank table sweeps their
+decrements. An RFMab that the rank owes goes ahead of a due refresh and pushes it
 back by tRFM, so a rank takes an RFMab ahead of its refresh only until its stop
 point, P + 96 - tRFM cycles after its last refresh. An RFMab still owed then
 makes the refresh due at once, and the refresh goes first. ACTs do not stop
@@ -415,7 +418,10 @@ a rank's last ACT its column commands still go ahead of a PREab for a REFab or
 RFMab, which lets the request that opened the row finish before the PREab
 closes it. ACTs to the rank stop while the PREab is wanted, so the grace is
 not renewed. The PREab, REF and RFMab offers of the eight ranks are taken in
-turn, ranks owing an RFMab first.
+turn, ranks owing an RFMab first. The pick refuses an offer in the cycle after
+it has granted a command to the offer's rank. A same-bank refresh holds only
+bank BA, so while its PREsb or REFsb is offered every entry of the rank is
+held, or traffic to the rank's other banks could keep the offer out for good.
 
 ``serpa_train`` sequences the data buffers' training modes. While a rank is
 being trained, the pick holds its queued commands, and the training unit passes

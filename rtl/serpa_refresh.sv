@@ -1,5 +1,5 @@
 // Refresh and refresh management of the eight ranks of one sub-channel. Each rank counts the
-// cycles since its last refresh and falls due 72 cycles before the interval ends, and the bank
+// cycles since its last refresh and falls due a lead before the interval ends, and the bank
 // table asks for an RFMab when an ACT count reaches RAA_IMT. A due rank gets a PREab (a PREsb for
 // a same-bank refresh) and, once T_RP has passed, its REF or RFM. An owed RFMab goes ahead of a
 // due refresh until the stop, from which the refresh goes first. The rank or bank then reports
@@ -43,7 +43,9 @@ module serpa_refresh
   } wait_kind_t;
 
   // A refresh falls due 72 cycles before the interval ends, which covers its PREab after the
-  // grace, T_RP and the step of the interval count. An owed RFMab goes ahead of a due refresh,
+  // grace, T_RP and the step of the interval count. Below 288 cycles the lead is a quarter of the
+  // interval instead, or short same-bank intervals would fall due again just after their refresh
+  // and refresh each rank several times per interval. An owed RFMab goes ahead of a due refresh,
   // which then waits for its T_RFM, so from T_RFM + 32 cycles before the interval's end plus 128
   // (the stop) an owed RFMab makes the refresh due and follows it instead.
   localparam logic [13:0] DUE_LEAD = 14'd72;
@@ -86,7 +88,8 @@ module serpa_refresh
 
   always_comb begin
     refresh_period = timing.refresh_same_bank ? {2'd0, timing.t_refi[13:2]} : timing.t_refi;
-    due_point = refresh_period > DUE_LEAD ? refresh_period - DUE_LEAD : '0;
+    due_point = refresh_period >= {DUE_LEAD[11:0], 2'b00} ? refresh_period - DUE_LEAD
+      : refresh_period - {2'd0, refresh_period[13:2]};
     stop_point = {1'b0, refresh_period} + {1'b0, STOP_SLACK};
     stop_point = stop_point > 15'(timing.t_rfm) ? stop_point - 15'(timing.t_rfm) : '0;
   end
@@ -352,6 +355,7 @@ module serpa_refresh
   end
 
   // blocks and busy bits, from the state after this cycle's issue record
+  logic [RANKS-1:0] rank_quiet;
   logic [RANKS-1:0] rank_busy_next;
   logic [RANKS-1:0] activate_block_next;
   logic [RANKS-1:0][BANKS-1:0] bank_busy_next;
@@ -391,13 +395,15 @@ module serpa_refresh
 
       // Entries of a due rank are held off until its precharge, or row hits could delay it
       // without bound, apart from the grace after an ACT. The hold gives way to training, whose
-      // PREab waits for bank_busy.
+      // PREab waits for bank_busy. While a same-bank refresh offers its PREsb or REFsb, every entry
+      // of the rank is held: the pick refuses an offer in the cycle after a grant to its rank, so
+      // traffic to the rank's other banks could keep the offer out for good.
       busy_bank = next.next_bank - 2'd1;
       sweep_banks = decrement_pending[r];
       for (int k = 0; k < BANKS; k++)
         bank_busy_rank[k] = (next.wait_kind == WAIT_BANK && !wait_done[r] && busy_bank == 2'(k))
           || (precharge_wanted && !train_hold[r] && !grace_open && (whole_rank || next.next_bank == 2'(k)))
-          || sweep_banks[k] || (issue_rank[r] && (issue_refresh_all || issue_rfm
+          || rank_quiet[r] || sweep_banks[k] || (issue_rank[r] && (issue_refresh_all || issue_rfm
           || (issue_refresh_bank && issue.bank == 2'(k))));
       bank_busy_next[r] = bank_busy_rank;
     end
@@ -443,6 +449,8 @@ module serpa_refresh
         && !train_hold[r] && (refresh_ahead[r] || !raa_pending[r]);
     end
   end
+
+  assign rank_quiet = (precharge_offer | refresh_offer) & bank_sequence;
 
   // one offer, RFM sequences first, then the ranks in turn from the one after the last served
   logic [RANKS-1:0] offer;

@@ -3100,8 +3100,8 @@ module serpa_tb;
     address = '{REG_T_REFI_LO, REG_T_REFI_HI, REG_T_RFC_LO, REG_T_RFC_HI, REG_T_RFM_LO, REG_T_RFM_HI, REG_T_RFCSB,
                 REG_RAA_IMT, REG_RAA_MMT, REG_RAA_REF_DEC, REG_T_RCD, REG_T_RAS, REG_T_RP, REG_T_RTP, REG_T_WRP,
                 REG_CTRL};
-    value = '{refi & 8'hff, refi >> 8, rfc & 8'hff, rfc >> 8, rfm & 8'hff, rfm >> 8, rfcsb, imt, mmt, 32, rcd, ras,
-              rp, rtp, wrp, ctrl};
+    value = '{refi & 8'hff, refi >> 8, rfc < 0 ? -1 : rfc & 8'hff, rfc < 0 ? -1 : rfc >> 8,
+              rfm < 0 ? -1 : rfm & 8'hff, rfm < 0 ? -1 : rfm >> 8, rfcsb, imt, mmt, 32, rcd, ras, rp, rtp, wrp, ctrl};
     for (int i = 0; i < 16; i++) begin
       if (value[i] >= 0) begin
         write_after_reset(address[i], value[i]);
