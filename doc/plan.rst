@@ -603,9 +603,11 @@ Synthesis maps to every logic cell of the library, the fractional drives
 routing. On the RTL after run r20 they bring the synthesized cell area from
 16,588 to 14,063 um2, and the cells without buffers and ties from 110,629 to
 106,830. The hold buffers stay out of synthesis, since ABC would use them as
-plain buffers. Placement repair never picks them, so a weak cell on a
-slow path is sized up out of them, and the routing of the smaller outline is
-checked in the run records.
+plain buffers. The repair stages may use the fractional drives too. Many of
+their kinds (OAI221, A2O1A1I, NOR5 and a dozen more) come in no drive of x1 or
+more, and together they hold over 80% of the logic area, so with them barred the
+repair could neither size up nor swap to SLVT most cells of a slow path. The
+routing of the smaller outline is checked in the run records.
 
 
 Floorplan

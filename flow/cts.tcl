@@ -433,8 +433,8 @@ report_corner_slack "after setup repair"
 # hold at SS and FF
 set hold_margin 10
 
-# The kit's hold buffers (HB*xp67) fall under the dont_use pattern for weak
-# cells. Without them the repair inserted 11,700 BUFx2, with them 6,400 buffers.
+# The kit's hold buffers (HB*xp67) are kept out of every repair but this one.
+# Without them the repair inserted 11,700 BUFx2, with them 6,400 buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
 

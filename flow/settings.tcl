@@ -35,8 +35,11 @@ set port_buffer_cell BUFx2_ASAP7_75t_L
 set async_reset_ports {rst_n ring_rst_n}
 set sync_first_stage {*.first *.first$* *.first\[*}
 
-# Repair keeps the flops LVT and may use LVT or SLVT elsewhere.
-set dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDFH*_SL DFF* ICG*}
+# Repair keeps the flops LVT and may use LVT or SLVT elsewhere. The
+# fractional drives stay usable, since synthesis maps to them and many of
+# their kinds have no larger drive to size up to. The hold buffers are
+# released only for hold repair.
+set dont_use {*_ASAP7_75t_R HB* SDFH*_SL DFF* ICG*}
 
 # global placement
 set synthesis_buffer BUFx2_ASAP7_75t_L
