@@ -3001,6 +3001,33 @@ module serpa_tb;
     rfm_enable_mid_interval();
   endtask
 
+  // Traffic on both sub-channels under the progress watch, stopped at the first progress error,
+  // then the drain.
+  task automatic watched_traffic(input int pattern, input longint stop, input int gap_limit, input int drain);
+    progress_errors = 0;
+    case_traffic_stop = 1'b0;
+    progress_watching = 1'b1;
+    case_watching = 1'b1;
+    fork
+      watch_progress();
+      watch_refresh_case();
+      begin
+        @(posedge clk);
+        fork
+          refresh_case_traffic(0, pattern, stop, gap_limit, 0);
+          refresh_case_traffic(1, pattern, stop, gap_limit, 0);
+          begin
+            wait (progress_errors > 0 || cycle >= stop);
+            case_traffic_stop = 1'b1;
+          end
+        join
+        drain_case(drain);
+        progress_watching = 1'b0;
+        case_watching = 1'b0;
+      end
+    join
+  endtask
+
   // T_REFI 600, T_RFC 320, T_RFM 320, RAA_IMT 1 and RAA_MMT 3, so T_RFM + T_RFC is P + 40. With
   // every ACT owing an RFMab, a rank takes one ACT in each interval, once T_RFC has run, and the
   // ACT's column command must go ahead of the RFMab's PREab. The row misses come about every 100
@@ -3011,29 +3038,8 @@ module serpa_tb;
   task automatic rfm_edge_progress();
     longint stop;
     restart_refresh_case(8'h03, 600, 320, 320, 1, 3, 32);
-    progress_errors = 0;
-    case_traffic_stop = 1'b0;
-    progress_watching = 1'b1;
-    case_watching = 1'b1;
     stop = cycle + 8000;
-    fork
-      watch_progress();
-      watch_refresh_case();
-      begin
-        @(posedge clk);
-        fork
-          refresh_case_traffic(0, 3, stop, 200, 0);
-          refresh_case_traffic(1, 3, stop, 200, 0);
-          begin
-            wait (progress_errors > 0 || cycle >= stop);
-            case_traffic_stop = 1'b1;
-          end
-        join
-        drain_case(4 * progress_limit);
-        progress_watching = 1'b0;
-        case_watching = 1'b0;
-      end
-    join
+    watched_traffic(3, stop, 200, 4 * progress_limit);
     $display("edge case: %0d progress errors against %0d cycles, longest REFab interval %0d and %0d against %0d",
              progress_errors, progress_limit, case_interval[0], case_interval[1], u_protocol_a.refresh_limit());
   endtask
@@ -3446,28 +3452,7 @@ module serpa_tb;
     refreshes_before[0] = refreshes_a;
     refreshes_before[1] = refreshes_b;
     stop = cycle + 6000;
-    progress_errors = 0;
-    case_traffic_stop = 1'b0;
-    progress_watching = 1'b1;
-    case_watching = 1'b1;
-    fork
-      watch_progress();
-      watch_refresh_case();
-      begin
-        @(posedge clk);
-        fork
-          refresh_case_traffic(0, 4, stop, 19, 0);
-          refresh_case_traffic(1, 4, stop, 19, 0);
-          begin
-            wait (progress_errors > 0 || cycle >= stop);
-            case_traffic_stop = 1'b1;
-          end
-        join
-        drain_case(4000);
-        progress_watching = 1'b0;
-        case_watching = 1'b0;
-      end
-    join
+    watched_traffic(4, stop, 19, 4000);
     $display("short same-bank interval: %0d progress errors against %0d cycles, REFsb %0d and %0d, longest interval %0d and %0d against %0d",
              progress_errors, progress_limit, refreshes_a - refreshes_before[0], refreshes_b - refreshes_before[1],
              case_interval[0], case_interval[1], u_protocol_a.refresh_limit());
