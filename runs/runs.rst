@@ -192,3 +192,12 @@ stages that measure them exist.
      -
      - 106,030 (synthesized, without buffers and ties)
      - 13,967 (synthesized cells)
+   * - r21
+     - same-bank refresh mends (RTL of commit 6017f96), repair with the fractional drives; base revision to the final database
+     - +11.2 after global-route repair, -12.2 after routed repair, -33.7 final
+     - 0.0 at global route, -0.1 final
+     - 18.9 (SS), 3.7 (FF), final
+     - 0
+     - 58 routing violations
+     - 105,538 (synthesized, without buffers and ties)
+     - 14,005 (synthesized cells)

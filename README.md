@@ -14,49 +14,44 @@ own Yosys and OpenROAD Tcl flow driven by make.
 
 ![Second revision, with sub-channel B's DFI bus on the east edge, run r15](runs/r15-eco-final.png)
 
-**Status: the current RTL is not yet laid out or signed off.** Release 1.0,
-commit 3e843d6, is the last revision signed off: run r18
-(runs/r18-release-1.0.rst) ran `make signoff THREADS=14` on it from an empty
-build folder and gave SIGNOFF PASS on `serpa_sch` (29 checks) and on
-`serpa_sch-eco` (30), with every own check passing. The figures in the table
-below are r18's, of that commit.
+**Status: the current RTL is not yet signed off.** Release 1.0, commit
+3e843d6, is the last revision signed off: run r18 (runs/r18-release-1.0.rst)
+ran `make signoff THREADS=14` on it from an empty build folder and gave
+SIGNOFF PASS on `serpa_sch` (29 checks) and on `serpa_sch-eco` (30), with
+every own check passing. The figures in the table below are r18's, of that
+commit.
 
-Since then the RTL has mended five faults seen at the ports, each with a bench
-test that failed before its mend: a ring read met by a core reset was answered
-"done" with data 0; ACTs went to banks at RAA_MMT or more after RFM_ENABLE was
-set or a threshold lowered; T_WTR_L and T_CCD_L_WR above 60 were not kept for a
-request that arrived after the write (the command window is now 59 deep); REFab
-intervals and RFMab deadlines were missed under load; and refresh and RFM could
-stop a sub-channel's column commands for good. The refresh unit counts each
-rank's interval from its own refresh. Two reviews of that scheme found six more
-faults (doc/design_review.rst, DR-26 to DR-28 and DR-30 to DR-32), now mended:
-an owed RFMab still goes ahead of a due refresh, but only until a stop point
-P + 96 - T_RFM cycles after the rank's last refresh, after which the refresh
-goes first and the RFMab follows it; ACTs are no longer stopped ahead of a
-refresh; refreshes and RFMabs no longer wait for the bank table's write-backs;
-and a write of RFM_ENABLE or T_RFM no longer restarts the intervals. All
-twelve bench runs pass, and each new case fails on the RTL before its mend.
+Since then the RTL has mended five faults seen at the ports, each with a
+bench test that failed before its mend: a ring read met by a core reset was
+answered "done" with data 0; ACTs went to banks at RAA_MMT or more after
+RFM_ENABLE was set or a threshold lowered; T_WTR_L and T_CCD_L_WR above 60
+were not kept for a request that arrived after the write (the command window
+is now 59 deep); REFab intervals and RFMab deadlines were missed under load;
+and refresh and RFM could stop a sub-channel's column commands for good. The
+refresh unit counts each rank's interval from its own refresh. Reviews of
+that scheme found eight more faults (doc/design_review.rst, DR-26 to DR-28
+and DR-30 to DR-34), now mended, the last two in same-bank refresh: at the
+shortest intervals of the range each rank was refreshed several times an
+interval and requests were held for good, and traffic to a rank's other
+banks could keep a due same-bank refresh out past its bound. All twelve
+bench runs pass, and each new case fails on the RTL before its mend.
 
-Synthesis now also maps the fractional-drive cells (`xp`, `x1p`) that the
-platform's own flow leaves out. On the current RTL that brings the cells from
-16,588 to 14,063 um2 and the count from 110,629 (over the limit of 110,000) to
-106,830 synthesized cells without buffers and ties. Run r20's die was
-240.192 x 133.380 um (32,037 um2) on 13,967 um2 of cells, within the goal of
-35,600 um2 that the mends had pushed to 36,844 um2 (run r19). The CI trial's
-placement of commit 4d1fc5b gave the same die at 51.9% utilization and a
-worst setup slack of -3.9 ps at detailed placement. Run r20
-(runs/r20-refresh-fixes-and-small-cells.rst) took commit 1108608, which lacks
-only the DR-30 and DR-31 fixes, through global routing: no overflow, and the
-clock tree within 350 ps and 80 ps by the project's check, but setup at SS
-126 ps short before the global-route repair and 204 ps short after it, on
-the pick's paths, against 44 ps and 12 ps at r19. The weak cells cost that
-slack, and closing it (or giving up part of the area gain) is the next
-layout's work. Both revisions must still be laid out and signed off with
+Synthesis maps the fractional-drive cells (`xp`, `x1p`) that the platform's
+own flow leaves out, and the repair stages may now use them too. On the
+current RTL synthesis gives 14,005 um2 of cells and 105,538 cells without
+buffers and ties, and the die is 240.192 x 133.380 um (32,037 um2), within the
+goal of 35,600 um2. Run r21 (runs/r21-repair-with-fractional-drives.rst)
+took the current RTL to the base revision's final database: setup met at
+global route (+11.2 ps at SS) and came to -12.2 ps after the routed repair,
+but the full reroute after that repair left -84.9 ps and 58 routing
+violations, and the threshold swaps -33.7 ps (4 endpoints, the grant into
+`issue_column`). Hold is met (18.9 ps SS, 3.7 ps FF). The reroute stopped at
+its eighth iteration with its count still falling, and the threshold swaps
+size no cell: those two stages are the next layout's work.
+Both revisions must still be laid out to the end and signed off with
 `make signoff`; the eco/ scripts are unchanged and ran at commit 3e843d6 for
-release 1.0. On commit 1108608 mutants 10, 21, 23, 27, 94 and 106 survived.
-The bench now has checks that kill 21, 27 and 106 (shown with each mutation
-applied by hand), and on commit 4d1fc5b only 10, 24 and 94 survive, the
-survivors of release 1.0 under new numbers. The check that kills 106 reads the
+release 1.0. On commit 4d1fc5b mutants 10, 24 and 94 survive, the survivors
+of release 1.0 under new numbers. The check that kills mutant 106 reads the
 interface's rule that an RFMab goes only to a rank that owes one.
 
 Open items of release 1.0:
