@@ -159,4 +159,17 @@ stopped before its end; the checks that had finished are listed in the
 closing lines below. The second revision, the own checks and the sign-off of
 either revision were not run on this RTL.
 
-SIGNOFF_PARTIAL_PLACEHOLDER
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  placement    4 of 4 items passed, 137 s
+    PASS  crossings    7 of 7 items passed, 258 s
+    PASS  grid         7 of 7 items passed, 268 s
+    PASS  equiv        6 of 6 items passed, 388 s
+
+The run was stopped after 24 minutes, before ``routing``, ``slack``, ``drc``,
+``lvs`` and the rest had reported, so it gives no verdict and wrote no
+record.
