@@ -50,8 +50,12 @@ its eighth iteration with its count still falling, and the threshold swaps
 size no cell: those two stages are the next layout's work.
 Both revisions must still be laid out to the end and signed off with
 `make signoff`; the eco/ scripts are unchanged and ran at commit 3e843d6 for
-release 1.0. On commit 4d1fc5b mutants 10, 24 and 94 survive, the survivors
-of release 1.0 under new numbers. The check that kills mutant 106 reads the
+release 1.0. On commit 4d1fc5b mutants 10, 24 and 94 survived, the survivors
+of release 1.0 under new numbers. On commit 8374665 (`bash .ci/run` on a fresh
+clone with an empty home folder, 2,029 s with a layout run beside it, all four
+groups passing) 10, 24, 94 and 95 survive. Mutant 95 inverts the refresh
+unit's test for a REF in the issue record where it marks a precharge as used
+(`issue_spends`), and no bench check catches it yet. The check that kills mutant 106 reads the
 interface's rule that an RFMab goes only to a rank that owes one.
 
 Open items of release 1.0:
