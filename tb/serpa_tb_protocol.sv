@@ -394,6 +394,18 @@ module serpa_tb_protocol
             lower_activates(rank * 32 + i, command.kind == KIND_REF_AB ? reg8(REG_RAA_REF_DEC) : reg8(REG_RAA_IMT));
           end
         end
+        // Each REFab comes after a PREab, and each REFsb after a PREsb of its bank (interface,
+        // "Bank table and refresh"). A refresh uses the precharge ahead of it, so the next one
+        // needs its own; an RFMab leaves it standing.
+        if (command.kind == KIND_REF_AB) begin
+          prea_since_act[rank] = 1'b0;
+          for (int b = 0; b < 4; b++) begin
+            presb_since_act[rank][b] = 1'b0;
+          end
+        end else if (command.kind == KIND_REF_SB) begin
+          prea_since_act[rank] = 1'b0;
+          presb_since_act[rank][command.bank] = 1'b0;
+        end
       end
 
       default: ;
