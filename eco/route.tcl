@@ -20,7 +20,10 @@ set_route_layers
 # against the base measures.
 source [file dirname [info script]]/../flow/wires.tcl
 puts "wires cleared on [clear_wires $block] nets"
-detailed_route -output_drc $reports/eco_droute_drc.rpt -droute_end_iter 8 -verbose 1
+# As in the base's reroute, the bound lies well past the eighth iteration,
+# whose successors take minutes; once no violation is left, the router
+# skips the passes that repair violations.
+detailed_route -output_drc $reports/eco_droute_drc.rpt -droute_end_iter 30 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 if {$violations > 0} {

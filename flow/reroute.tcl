@@ -39,7 +39,11 @@ source [file dirname [info script]]/wires.tcl
 set cleared [clear_wires $block]
 puts "reroute: $unrouted nets changed by the repair, wires cleared on $cleared more"
 
-set droute_iterations 8
+# After the eighth iteration the passes are short (r21: 1 to 2 minutes each,
+# the count falling from 173 to 58 in the last one), so the bound is set
+# well past it. Once no violation is left, the router skips the passes
+# that repair violations.
+set droute_iterations 30
 detailed_route -output_drc $build/reports/5_4_reroute_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $droute_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]

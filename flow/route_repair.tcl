@@ -44,7 +44,18 @@ global_route -resistance_aware -start_incremental
 # pins over the slew limit at SS that the global route's estimate had kept
 # under it.
 repair_design_around_gates
-repair_timing -setup -max_passes 30
+
+# With parasitics read from SPEF the resizer has no estimate for a net that
+# it changes, and its rebuffering failed on every try (r21: 77 RSZ-0075
+# warnings, no buffer from it, -12.2 ps left). Nets that the repair changes
+# take the incremental global route's estimate; the others keep their
+# extracted parasitics. The reroute that follows gives every net new wires,
+# and cost r21 73 ps against this stage's figure, so the repair aims 40 ps
+# above zero; the threshold swaps after the reroute take what is left.
+est::set_parasitics_src detailed_routing
+set route_setup_margin 40
+repair_timing -setup -setup_margin $route_setup_margin -max_passes 30
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
 report_corner_slack "after setup repair"
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports $scan_enable_port]
