@@ -45,14 +45,23 @@ global_route -resistance_aware -start_incremental
 # under it.
 repair_design_around_gates
 
-# With parasitics read from SPEF the resizer has no estimate for a net that
-# it changes, and its rebuffering failed on every try (r21: 77 RSZ-0075
-# warnings, no buffer from it, -12.2 ps left). Nets that the repair changes
-# take the incremental global route's estimate; the others keep their
-# extracted parasitics. The reroute that follows gives every net new wires,
-# and cost r21 73 ps against this stage's figure, so the repair aims 40 ps
-# above zero; the threshold swaps after the reroute take what is left.
-est::set_parasitics_src detailed_routing
+# A fractional-drive cell on a long wire is slow and follows the wire's
+# resistance: r21's and r22's worst path, after every repair, ran through a
+# NAND5xp2 that drove 7.6 fF at a 258 ps slew (114 ps) into a NOR5xp2
+# (101 ps), and r20's through a NOR5xp2 at 265 ps. Neither kind comes in a
+# larger drive, so only a buffer helps. For this stage the slew limit is
+# brought from the kit's 320 ps down to 160 ps, and the design repair runs
+# again against it.
+set route_max_slew 160
+set_max_transition $route_max_slew [current_design]
+repair_design_around_gates
+
+# The reroute that follows gives every net new wires, and cost r21 73 ps
+# against this stage's figure, so the repair aims 40 ps above zero; the
+# threshold swaps after the reroute take what is left. The nets that the
+# repair changes keep their extracted parasitics or, if new, have none: r22
+# gave them the incremental global route's estimate (the resizer's
+# rebuffering then works), and lost 130 ps to the reroute against 73 ps.
 set route_setup_margin 40
 repair_timing -setup -setup_margin $route_setup_margin -max_passes 30
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
