@@ -201,3 +201,12 @@ stages that measure them exist.
      - 58 routing violations
      - 105,538 (synthesized, without buffers and ties)
      - 14,005 (synthesized cells)
+   * - r22
+     - r21's routed database; routed repair with the global route's estimate on changed nets and a 40 ps margin, reroute of up to 30 iterations; base revision to the final database
+     - +24.4 after routed repair (estimate), -106.2 rerouted, -49.0 final
+     - -0.1 final
+     - 18.4 (SS), 2.8 (FF), final
+     - not reported (r21's global route, incremental repair)
+     - 0 routing violations (sixteenth iteration)
+     - 105,538 (synthesized, without buffers and ties)
+     - 14,005 (synthesized cells)

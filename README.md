@@ -42,20 +42,32 @@ current RTL synthesis gives 14,005 um2 of cells and 105,538 cells without
 buffers and ties, and the die is 240.192 x 133.380 um (32,037 um2), within the
 goal of 35,600 um2. Run r21 (runs/r21-repair-with-fractional-drives.rst)
 took the current RTL to the base revision's final database: setup met at
-global route (+11.2 ps at SS) and came to -12.2 ps after the routed repair,
-but the full reroute after that repair left -84.9 ps and 58 routing
-violations, and the threshold swaps -33.7 ps (4 endpoints, the grant into
-`issue_column`). Hold is met (18.9 ps SS, 3.7 ps FF). The reroute stopped at
-its eighth iteration with its count still falling, and the threshold swaps
-size no cell: those two stages are the next layout's work.
+global route (+11.2 ps at SS), but the full reroute after the routed repair
+left 58 routing violations and the final database -33.7 ps. Run r22
+(runs/r22-routed-repair-estimates-and-slew-limit.rst) went on from r21's
+routed database. The reroute may now run 30 iterations, and left no
+violation at its sixteenth. A routed repair that gave the changed nets the
+global route's estimate and aimed 40 ps above zero reached +24.4 ps, but the
+reroute made it -106.2 ps and the threshold swaps -49.0 ps (6 endpoints on
+the grant into `issue_column`, hold 18.4 ps SS and 2.8 ps FF). Its worst path
+runs, as r21's did, through a NAND5xp2 driving a 7.6 fF wire at a 258 ps
+slew. The routed repair now buffers every net over 160 ps and repairs on the
+extracted parasitics alone; that repair ended at an estimated -13.4 ps, and
+its incremental global route was stopped unfinished at the end of the
+session, so it has no routed figure yet.
 Both revisions must still be laid out to the end and signed off with
-`make signoff`; the eco/ scripts are unchanged and ran at commit 3e843d6 for
-release 1.0. On commit 4d1fc5b mutants 10, 24 and 94 survived, the survivors
-of release 1.0 under new numbers. On commit 8374665 (`bash .ci/run` on a fresh
-clone with an empty home folder, 2,029 s with a layout run beside it, all four
-groups passing) 10, 24, 94 and 95 survive. Mutant 95 inverts the refresh
-unit's test for a REF in the issue record where it marks a precharge as used
-(`issue_spends`), and no bench check catches it yet. The check that kills mutant 106 reads the
+`make signoff`; the eco/ scripts ran at commit 3e843d6 for release 1.0, and
+now allow their reroute 30 iterations too. On commit 4d1fc5b mutants 10, 24
+and 94 survived, the survivors of release 1.0 under new numbers. On commit
+8374665 (`bash .ci/run` on a fresh clone with an empty home folder) 10, 24,
+94 and 95 survived. Mutant 95 inverts the refresh unit's test for a REF in
+the issue record where it marks a precharge as used (`issue_spends`). The
+bench now holds each REFab to a PREab, and each REFsb to a PREsb of its bank,
+since the rank's last refresh (the interface, Bank table and refresh): the
+same mutation, made by hand, failed 11 of the 12 runs, each first on a
+REFab, REFsb or RFMab without its precharge, and the design passes all 12
+(-O0 build). The
+mutant sign-off group has not been run on this commit. The check that kills mutant 106 reads the
 interface's rule that an RFMab goes only to a rank that owes one.
 
 Open items of release 1.0:
