@@ -96,9 +96,9 @@ The hold repairs and detailed placement followed, and then the stage's
 incremental global route of the changed nets ran on one thread in its
 maze-routing passes for at least
 31 minutes (seen in a stack trace at 01:53 and still there at 02:10). The
-stage was stopped at 02:25, about 87 minutes after it began, to leave the
-reroute no time to finish before the end of the session; it wrote no
-checkpoint. So attempt 2 has no routed figure, and its -13.4 ps is an
+stage was stopped at 02:25, about 87 minutes after it began, since the
+reroute after it (88 minutes in attempt 1) could no longer finish in the
+time left for the run; it wrote no checkpoint. So attempt 2 has no routed figure, and its -13.4 ps is an
 estimate in which each new buffer's output net has no wire at all and the
 net ahead of it keeps the whole of the old wire.
 

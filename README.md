@@ -53,8 +53,8 @@ the grant into `issue_column`, hold 18.4 ps SS and 2.8 ps FF). Its worst path
 runs, as r21's did, through a NAND5xp2 driving a 7.6 fF wire at a 258 ps
 slew. The routed repair now buffers every net over 160 ps and repairs on the
 extracted parasitics alone; that repair ended at an estimated -13.4 ps, and
-its incremental global route was stopped unfinished at the end of the
-session, so it has no routed figure yet.
+its incremental global route was stopped unfinished (r22 record), so it has
+no routed figure yet.
 Both revisions must still be laid out to the end and signed off with
 `make signoff`; the eco/ scripts ran at commit 3e843d6 for release 1.0, and
 now allow their reroute 30 iterations too. On commit 4d1fc5b mutants 10, 24
@@ -66,8 +66,10 @@ bench now holds each REFab to a PREab, and each REFsb to a PREsb of its bank,
 since the rank's last refresh (the interface, Bank table and refresh): the
 same mutation, made by hand, failed 11 of the 12 runs, each first on a
 REFab, REFsb or RFMab without its precharge, and the design passes all 12
-(-O0 build). The
-mutant sign-off group has not been run on this commit. The check that kills mutant 106 reads the
+(-O0 build). On a
+fresh clone of fa65ac5 with an empty home folder, `bash .ci/run` took 1,426 s
+with all four groups passing; mutants 10, 24 and 94 survived, and 95 was
+caught. The check that kills mutant 106 reads the
 interface's rule that an RFMab goes only to a rank that owes one.
 
 Open items of release 1.0:
