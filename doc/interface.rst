@@ -448,8 +448,9 @@ Where requests meet on one resource, the outcome is:
        ACT. Requests to the rank's other banks wait for a same-bank refresh
        only in the cycles in which its PREsb or REFsb is offered
    * - a refresh and an RFMab of one rank
-     - the RFMab goes first, except that an RFMab still owed at the rank's
-       stop point follows the refresh (see "Bank table and refresh")
+     - the RFMab goes first once the block has counted the ACT that makes it
+       owed, a few cycles after it, except that an RFMab still owed at the
+       rank's stop point follows the refresh (see "Bank table and refresh")
    * - a request and training of its rank
      - the request waits until the training hold ends
    * - sub-channel A and sub-channel B
@@ -519,19 +520,25 @@ RAA_MMT, which is never below the DRAM's own count.
 Each bank has a rolling activate count (RAA). An ACT adds 1. An RFMab lowers
 the count of every bank of its rank by RAA_IMT, a REFab lowers it by
 RAA_REF_DEC, and a REFsb lowers the count of bank BA of every bank group of
-its rank by RAA_REF_DEC. A count never goes below 0. With RFM_ENABLE set:
+its rank by RAA_REF_DEC. A count never goes below 0. After a refresh, no
+PREab or RFMab can go to its rank for R cycles, where R is T_RFC after a REFab
+and T_RFCSB after a REFsb. With RFM_ENABLE set:
 
 * an ACT that brings a bank's count to RAA_IMT or more is followed within 128
-  cycles by an RFMab to its rank (preceded by a PREab),
+  cycles by an RFMab to its rank (preceded by a PREab) or, where a refresh of
+  the rank issues before that RFMab, within R + 128 cycles of that refresh if
+  that is later: a REFsb whose T_RFCSB runs at the ACT, a refresh at the stop
+  point, or one issued in the few cycles before the block has counted the ACT,
 * an RFMab or refresh that leaves a count of the rank at RAA_IMT or more is
-  followed by another RFMab to the rank, within T_RFM + 128 cycles of it
-  (this happens after a core reset, when the counts start at RAA_MMT),
+  followed by another RFMab to the rank, within T_RFM + 128 cycles of an
+  RFMab, or R + 128 cycles of a refresh (this happens after a core reset,
+  when the counts start at RAA_MMT),
 * no ACT is issued to a bank whose count is RAA_MMT or more.
 
 An RFMab that a rank still owes at its stop point, or owes from then on (see
 the refresh limits in "Registers"), makes the rank's refresh due at once, and
-the refresh goes first. The RFMab then comes within R + 128 cycles of that refresh instead,
-where R is T_RFC for a REFab and T_RFCSB for a REFsb. For example, with
+the refresh goes first. The RFMab then comes within R + 128 cycles of that
+refresh instead. For example, with
 T_REFI at 600, T_RFC at 120 and T_RFM at 320, the stop point is 376 cycles
 after the rank's last refresh. An ACT that reaches RAA_IMT 380 cycles after
 it is followed by the PREab and REFab, and the RFMab comes within 248 cycles
