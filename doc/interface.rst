@@ -538,11 +538,10 @@ and T_RFCSB after a REFsb. With RFM_ENABLE set:
 An RFMab that a rank still owes at its stop point, or owes from then on (see
 the refresh limits in "Registers"), makes the rank's refresh due at once, and
 the refresh goes first. The RFMab then comes within R + 128 cycles of that
-refresh instead. For example, with
-T_REFI at 600, T_RFC at 120 and T_RFM at 320, the stop point is 376 cycles
-after the rank's last refresh. An ACT that reaches RAA_IMT 380 cycles after
-it is followed by the PREab and REFab, and the RFMab comes within 248 cycles
-of the REFab.
+refresh instead. For example, with T_REFI at 600, T_RFC at 120 and T_RFM at
+320, the stop point is 376 cycles after the rank's last refresh. An ACT that
+reaches RAA_IMT 380 cycles after it is followed by the PREab and REFab, and
+the RFMab comes within 248 cycles of the REFab.
 
 With RFM_ENABLE clear the counts are kept and none of these rules applies,
 but RFMabs already owed still go out. An RFMab goes only to a rank that owes
