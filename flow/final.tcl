@@ -1,11 +1,20 @@
 # Fill, final checks and the final database, DEF, netlist and parasitics
 source [file dirname [info script]]/load.tcl
 
-load_corner_stage 5_5_vt {ss ff}
+# The base comes from its second closing pass, in a folder of its own.
+set final_from $build
+if {[info exists ::env(FLOW_FINAL_FROM)]} {
+  set final_from $::env(FLOW_FINAL_FROM)
+}
+if {![file exists $final_from/5_5_vt.odb]} {
+  fail "checkpoint $final_from/5_5_vt.odb is missing"
+}
+read_db $final_from/5_5_vt.odb
+read_corner_views {ss ff}
 set block [ord::get_db_block]
 
 # router's count after the repair's reroute
-set route_report $build/reports/5_4_reroute.rpt
+set route_report $final_from/reports/5_4_reroute.rpt
 if {![file exists $route_report]} {
   fail "$route_report is missing"
 }

@@ -1,20 +1,29 @@
-# Timing repair on the routed database, with extracted parasitics
+# Timing repair on the routed database, with extracted parasitics. The
+# second closing pass runs it again on the rerouted and swapped database, in
+# a folder of its own.
 source [file dirname [info script]]/load.tcl
 
-load_corner_stage 5_2_droute {ss ff}
+if {[info exists ::env(CLOSE_BUILD)]} {
+  set start_stage 5_5_vt
+  set out $::env(CLOSE_BUILD)
+} else {
+  set start_stage 5_2_droute
+  set out $build
+}
+load_corner_stage $start_stage {ss ff}
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
-  fail "$build/5_2_droute.odb holds no global route"
+  fail "$build/$start_stage.odb holds no global route"
 }
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_route_layers
-file mkdir $build/reports
+file mkdir $out/reports
 
 # routed parasitics, read into each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $build/5_3_repair_before.spef
+set spef $out/5_3_repair_before.spef
 write_spef $spef
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
@@ -22,10 +31,10 @@ foreach corner {ss ff} {
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-set report $build/reports/5_3_repair.rpt
+set report $out/reports/5_3_repair.rpt
 file delete $report
-report_corner_slack "routed, before repair" $report
-report_corner_slack "routed, before repair"
+report_corner_slack "$start_stage, before repair" $report
+report_corner_slack "$start_stage, before repair"
 
 # Each cell's master and place before the repair, to find the nets whose
 # wires the repair makes wrong.
@@ -45,26 +54,32 @@ global_route -resistance_aware -start_incremental
 # under it.
 repair_design_around_gates
 
-# A fractional-drive cell on a long wire is slow and follows the wire's
-# resistance: r21's and r22's worst path, after every repair, ran through a
-# NAND5xp2 that drove 7.6 fF at a 258 ps slew (114 ps) into a NOR5xp2
-# (101 ps), and r20's through a NOR5xp2 at 265 ps. Neither kind comes in a
-# larger drive, so only a buffer helps. For this stage the slew limit is
-# brought from the kit's 320 ps down to 160 ps, and the design repair runs
-# again against it.
-set route_max_slew 160
-set_max_transition $route_max_slew [current_design]
-repair_design_around_gates
-
-# The reroute that follows gives every net new wires, and cost r21 73 ps
-# against this stage's figure, so the repair aims 40 ps above zero; the
-# threshold swaps after the reroute take what is left. The nets that the
-# repair changes keep their extracted parasitics or, if new, have none: r22
-# gave them the incremental global route's estimate (the resizer's
-# rebuffering then works), and lost 130 ps to the reroute against 73 ps.
-set route_setup_margin 40
+# With parasitics read from SPEF the resizer has no estimate for a net that
+# it changes, and its rebuffering failed on every try (r21: 77 RSZ-0075
+# warnings, no buffer from it, -12.2 ps left). In the first pass the nets
+# that the repair changes take the incremental global route's estimate; the
+# others keep their extracted parasitics. The reroute that follows gives
+# every net new wires, and cost r21 73 ps against this stage's figure, so the
+# repair aims 40 ps above zero; the threshold swaps after the reroute take
+# what is left.
+#
+# That estimate ran short of extraction: on r22's rerouted database by 10 to
+# 15% in capacitance on nets of 2 fF and more (median), and by 30 to 50% on
+# the worst path's nets, and r22 lost 130 ps to the reroute. A reroute gives
+# an unchanged net back closely (r22 against r21: median ratio 1.000), and a
+# resized cell keeps its nets' extracted wires, so the second pass takes
+# parasitics from the extraction alone and aims 30 ps above zero. Its guides
+# also miss some pins after the reroute, where the resizer's tree from them
+# fails (RSZ-0074).
+if {$start_stage eq "5_2_droute"} {
+  est::set_parasitics_src detailed_routing
+  set route_setup_margin 40
+} else {
+  set route_setup_margin 30
+}
 repair_timing -setup -setup_margin $route_setup_margin -max_passes 30
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
+report_corner_slack "after setup repair" $report
 report_corner_slack "after setup repair"
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports $scan_enable_port]
@@ -108,10 +123,14 @@ foreach net [dict values $touched_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set channel [open $report a]
+puts $channel "repair: $changed_insts cells new, resized or moved, [dict size $touched_nets] nets rerouted"
+close $channel
 puts "repair: $changed_insts cells new, resized or moved, [dict size $touched_nets] nets rerouted"
-global_route -resistance_aware -end_incremental -congestion_report_file $build/reports/5_3_repair_congestion.rpt
+global_route -resistance_aware -end_incremental -congestion_report_file $out/reports/5_3_repair_congestion.rpt
 
 # The detailed route runs in a stage of its own: with the timer's parasitics
 # of two corners still held, the router's 14 threads took this process to
 # 49 GB and it was killed.
-write_stage 5_3_repair
+write_db $out/5_3_repair.odb
+puts "wrote $out/5_3_repair.odb"

@@ -30,28 +30,11 @@ eco_input_eco_3_vt := $(ECO_ROUTE_DB) $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/vt_repai
 eco_input_eco_4_final := $(ECO_VT_DB) $(ECO_SDC) flow/final.tcl
 eco_input_eco_5_ports := $(ECO_DB) $(ECO_BUILD)/6_final.spef $(ECO_SDC) eco/ports.tcl eco/common.tcl
 
-# one ECO stage: name, script, outputs (the first is the target, all are
-# removed on failure) and environment
-define eco_stage
-$(ECO_BUILD)/hash/$(1).hash: $(eco_input_$(1)) flow-inputs
-	@mkdir -p $$(@D)
-	@{ sha256sum $(eco_input_$(1)) flow/load.tcl $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
-
-$(firstword $(3)): $(ECO_BUILD)/hash/$(1).hash
-	@mkdir -p $(ECO_BUILD)/logs
-	@echo 'openroad $(2) > $(ECO_BUILD)/logs/$(1).log'
-	@$(4) /usr/bin/time -o $(ECO_BUILD)/logs/$(1).time -f '$(1): %e s, %M KB peak' \
-	  openroad -no_init -exit -log $(ECO_BUILD)/logs/$(1).log $(2) > /dev/null 2>&1; \
-	  status=$$$$?; $(flow_console) $(ECO_BUILD)/logs/$(1).log; cat $(ECO_BUILD)/logs/$(1).time; \
-	  if [ $$$$status -ne 0 ]; then tail -n 20 $(ECO_BUILD)/logs/$(1).log; rm -f $(3); \
-	    echo "$(1) failed, see $(ECO_BUILD)/logs/$(1).log" >&2; exit 1; fi
-endef
-$(eval $(call eco_stage,eco_1_place,eco/eco.tcl,$(ECO_PLACE_DB),$(eco_env)))
-$(eval $(call eco_stage,eco_2_route,eco/route.tcl,$(ECO_ROUTE_DB),$(eco_env)))
-$(eval $(call eco_stage,eco_3_vt,flow/vt_repair.tcl,$(ECO_VT_DB),$(eco_view_env)))
-$(eval $(call eco_stage,eco_4_final,flow/final.tcl,$(eco_outputs),$(eco_view_env)))
-$(eval $(call eco_stage,eco_5_ports,eco/ports.tcl,$(ECO_REPORT),$(eco_env)))
+$(eval $(call build_stage,eco_1_place,eco/eco.tcl,$(ECO_PLACE_DB),$(eco_env),$(ECO_BUILD),$(eco_input_eco_1_place)))
+$(eval $(call build_stage,eco_2_route,eco/route.tcl,$(ECO_ROUTE_DB),$(eco_env),$(ECO_BUILD),$(eco_input_eco_2_route)))
+$(eval $(call build_stage,eco_3_vt,flow/vt_repair.tcl,$(ECO_VT_DB),$(eco_view_env),$(ECO_BUILD),$(eco_input_eco_3_vt)))
+$(eval $(call build_stage,eco_4_final,flow/final.tcl,$(eco_outputs),$(eco_view_env),$(ECO_BUILD),$(eco_input_eco_4_final)))
+$(eval $(call build_stage,eco_5_ports,eco/ports.tcl,$(ECO_REPORT),$(eco_env),$(ECO_BUILD),$(eco_input_eco_5_ports)))
 $(filter-out $(ECO_DB),$(eco_outputs)): $(ECO_DB) ;
 
 eco: $(ECO_DB) $(ECO_REPORT)

@@ -99,20 +99,53 @@ flow_input_5_4_reroute := $(FLOW_BUILD)/5_3_repair.odb flow/wires.tcl
 flow_input_5_5_vt := $(FLOW_BUILD)/5_4_reroute.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 $(foreach stage,$(flow_late_stages),$(eval $(call flow_stage,$(stage))))
 
+# A stage whose checkpoint and hash lie in a folder of their own: name,
+# script, outputs (the first is the target, all are removed on failure),
+# environment, folder and inputs
+define build_stage
+$(5)/hash/$(1).hash: $(6) flow-inputs
+	@mkdir -p $$(@D)
+	@{ sha256sum $(6) flow/load.tcl $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+
+$(firstword $(3)): $(5)/hash/$(1).hash
+	@mkdir -p $(5)/logs
+	@echo 'openroad $(2) > $(5)/logs/$(1).log'
+	@$(4) /usr/bin/time -o $(5)/logs/$(1).time -f '$(1): %e s, %M KB peak' \
+	  openroad -no_init -exit -log $(5)/logs/$(1).log $(2) > /dev/null 2>&1; \
+	  status=$$$$?; $(flow_console) $(5)/logs/$(1).log; cat $(5)/logs/$(1).time; \
+	  if [ $$$$status -ne 0 ]; then tail -n 20 $(5)/logs/$(1).log; rm -f $(3); \
+	    echo "$(1) failed, see $(5)/logs/$(1).log" >&2; exit 1; fi
+endef
+
+# Second closing pass: a setup repair on the swapped database, then the
+# reroute and the threshold swaps again, by the same scripts in a folder of
+# their own.
+CLOSE_BUILD := $(FLOW_BUILD)/close
+close_env = $(flow_env) CLOSE_BUILD='$(CLOSE_BUILD)'
+close_view_env = FLOW_BUILD='$(CLOSE_BUILD)' FLOW_SDC='$(FLOW_SDC)' FLOW_SHIFT_SDC='$(FLOW_SHIFT_SDC)' \
+  FLOW_SETTINGS='$(FLOW_SETTINGS)' THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
+close_input_repair := $(FLOW_BUILD)/5_5_vt.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/route_repair.tcl
+close_input_reroute := $(CLOSE_BUILD)/5_3_repair.odb flow/reroute.tcl flow/wires.tcl
+close_input_vt := $(CLOSE_BUILD)/5_4_reroute.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/vt_repair.tcl
+$(eval $(call build_stage,5_6_close_repair,flow/route_repair.tcl,$(CLOSE_BUILD)/5_3_repair.odb,$(close_env),$(CLOSE_BUILD),$(close_input_repair)))
+$(eval $(call build_stage,5_7_close_reroute,flow/reroute.tcl,$(CLOSE_BUILD)/5_4_reroute.odb,$(close_view_env),$(CLOSE_BUILD),$(close_input_reroute)))
+$(eval $(call build_stage,5_8_close_vt,flow/vt_repair.tcl,$(CLOSE_BUILD)/5_5_vt.odb,$(close_view_env),$(CLOSE_BUILD),$(close_input_vt)))
+
 # The final stage writes 6_final.odb with its DEF, netlist and parasitics,
 # the names that sign-off reads.
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 flow_final_outputs := $(FINAL_DB) $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef
 
-$(FLOW_BUILD)/hash/6_1_final.hash: $(FLOW_BUILD)/5_5_vt.odb $(FLOW_SDC) flow-inputs
+$(FLOW_BUILD)/hash/6_1_final.hash: $(CLOSE_BUILD)/5_5_vt.odb $(FLOW_SDC) flow-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(FLOW_BUILD)/5_5_vt.odb $(FLOW_SDC) flow/final.tcl flow/load.tcl $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $@.new
+	@{ sha256sum $(CLOSE_BUILD)/5_5_vt.odb $(FLOW_SDC) flow/final.tcl flow/load.tcl $(FLOW_SETTINGS) && echo '$(flow_version)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "6_1_final: inputs changed"; fi
 
 $(FINAL_DB): $(FLOW_BUILD)/hash/6_1_final.hash
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo 'openroad flow/final.tcl > $(FLOW_BUILD)/logs/6_1_final.log'
-	@$(flow_env) /usr/bin/time -o $(FLOW_BUILD)/logs/6_1_final.time -f '6_1_final: %e s, %M KB peak' \
+	@$(flow_env) FLOW_FINAL_FROM='$(CLOSE_BUILD)' /usr/bin/time -o $(FLOW_BUILD)/logs/6_1_final.time -f '6_1_final: %e s, %M KB peak' \
 	  openroad -no_init -exit -log $(FLOW_BUILD)/logs/6_1_final.log flow/final.tcl > /dev/null 2>&1; \
 	  status=$$?; $(flow_console) $(FLOW_BUILD)/logs/6_1_final.log; cat $(FLOW_BUILD)/logs/6_1_final.time; \
 	  if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_BUILD)/logs/6_1_final.log; rm -f $(flow_final_outputs); \
