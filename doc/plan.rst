@@ -870,11 +870,12 @@ countdowns of at most 6 bits, since no spacing reaches 64 cycles.
 
 Timing is repaired at five points: after the tree (setup at SS, hold at SS and
 FF), at global route, in shift mode after global route, on the routed
-database with parasitics extracted for each corner, and once more after the
-second route by threshold swaps alone. The last repair fixes what
-the estimated wires hid, and r09 shows why it is needed: setup at SS lost 55 ps
-from global route to the extracted database, and a request input's hold at FF
-went from +3.9 ps to -5.1 ps (r11 lost 77 ps of setup the same way). So the
+database with parasitics extracted for each corner, and after the second
+route by threshold swaps alone. The last two repeat once more in a closing
+pass (below). The routed repair fixes what the estimated wires hid, and r09
+shows why it is needed: setup at SS lost 55 ps from global route to the
+extracted database, and a request input's hold at FF went from +3.9 ps to
+-5.1 ps (r11 lost 77 ps of setup the same way). So the
 setup repair at global route aims 30 ps above zero, and the repair on the
 routed database closes the rest, leaving the clock cells as they are. When
 it changes any cell, the detailed route runs again in a stage of its own,
@@ -885,13 +886,24 @@ at global route should leave as little as possible to the routed repair.
 
 The second route does not give back the routed repair's slack, because every
 wire is laid again (r13 went from +0.2 ps after the repair to -38.4 ps). The
-last stage therefore swaps cells on the failing paths from LVT to SLVT, aiming
+next stage therefore swaps cells on the failing paths from LVT to SLVT, aiming
 5 ps above zero. A cell's LVT, RVT and SLVT versions have one outline and the
 same pins, and differ only in their implant layers, so a swap leaves every
 wire in place and the routed database needs no further route. The stage fails
 if the resizer made any other change. Hold is only reported there, since a
 hold buffer would need a route, and SLVT stays far under its 35% share (61
 cells in r13).
+
+The loss at the second route comes mostly from the nets that the routed
+repair changed. Their parasitics are estimated from the global route, which
+on r22's database ran 10 to 15% short of extraction in capacitance on nets
+of 2 fF and more, and far more on the worst path, while a net left alone
+comes back from a reroute nearly as it was (median ratio 1.000). So the
+base then runs a second closing pass on the swapped database, in its own
+folder: the routed repair again, with extracted parasitics alone and a
+30 ps margin, a third detailed route, and threshold swaps once more. In r23
+that pass changed 366 cells, the reroute cost 29 ps instead of r22's 130 ps,
+and setup ended at +5.4 ps at SS.
 
 
 Clock tree

@@ -127,7 +127,7 @@ a cache folder. A stage is redone when the content of its inputs changes.
 | `make synth` | synthesis to build/serpa_sch/1_synth.v |
 | `make place` | floorplan, macros, pins, power grid, scan swap, global placement, stitching, detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make final`, `make gds`, `make handoff` | clock tree with timing repair, global route with repair and shift-mode hold, detailed routing, repair on the routed and extracted database with its reroute and threshold swaps, the final database with DEF, netlist and SPEF, the GDS, and the hand-off views |
+| `make cts`, `make route`, `make final`, `make gds`, `make handoff` | clock tree with timing repair, global route with repair and shift-mode hold, detailed routing, repair on the routed and extracted database with its reroute and threshold swaps, the same three once more as a closing pass in build/serpa_sch/close, the final database with DEF, netlist and SPEF, the GDS, and the hand-off views |
 | `make picture PICTURE=runs/NAME.png` | an 800-pixel copy of the final layout picture for a run record |
 | `make check-clock-tree` | insertion delay and skew at SS, TT and FF against 350 ps and 80 ps |
 | `make check-scan` | shifts known patterns through all eight chains of the netlist |
