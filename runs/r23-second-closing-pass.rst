@@ -117,7 +117,11 @@ Checks on the flow change
 The routed repair's script went back to its form of commit b9b71cf and then
 took the second pass as a branch. Run through make at eight threads in its
 b9b71cf form, it wrote a database byte for byte equal to r22 attempt 1's, so
-the reroute's hash did not change.
+the reroute's hash did not change. The committed script's second pass, run
+outside make on six threads into a scratch folder, wrote a database byte for
+byte equal to the one that was put into the build. Its first pass, which
+differs from the b9b71cf form only in reports and in where it writes, has
+not been run again; its stage's hash was updated and its checkpoint kept.
 
 Final database
 --------------

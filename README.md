@@ -43,18 +43,18 @@ buffers and ties, and the die is 240.192 x 133.380 um (32,037 um2), within the
 goal of 35,600 um2. Run r21 (runs/r21-repair-with-fractional-drives.rst)
 took the current RTL to the base revision's final database: setup met at
 global route (+11.2 ps at SS), but the full reroute after the routed repair
-left 58 routing violations and the final database -33.7 ps. Run r22
-(runs/r22-routed-repair-estimates-and-slew-limit.rst) went on from r21's
-routed database. The reroute may now run 30 iterations, and left no
-violation at its sixteenth. A routed repair that gave the changed nets the
-global route's estimate and aimed 40 ps above zero reached +24.4 ps, but the
-reroute made it -106.2 ps and the threshold swaps -49.0 ps (6 endpoints on
-the grant into `issue_column`, hold 18.4 ps SS and 2.8 ps FF). Its worst path
-runs, as r21's did, through a NAND5xp2 driving a 7.6 fF wire at a 258 ps
-slew. The routed repair now buffers every net over 160 ps and repairs on the
-extracted parasitics alone; that repair ended at an estimated -13.4 ps, and
-its incremental global route was stopped unfinished (r22 record), so it has
-no routed figure yet.
+left the final database at -33.7 ps. Run r22
+(runs/r22-routed-repair-estimates-and-slew-limit.rst) repaired r21's routed
+database again with the global route's estimate on the changed nets and
+ended at -49.0 ps: that estimate ran 10 to 15% short of extraction in
+capacitance on nets of 2 fF and more, and far more on the worst path, so
+the reroute took 130 ps of the repair's gain. Run r23
+(runs/r23-second-closing-pass.rst) added a second closing pass on r22's
+final database: the routed repair again with extracted parasitics alone
+and a 30 ps margin (366 cells changed, +22.5 ps), a reroute that left no
+violation and cost 29 ps, and 34 threshold swaps. The base's final
+database meets setup at SS by 5.4 ps, with hold 11.7 ps at SS and 3.5 ps
+at FF.
 Both revisions must still be laid out to the end and signed off with
 `make signoff`; the eco/ scripts ran at commit 3e843d6 for release 1.0, and
 now allow their reroute 30 iterations too. On commit 4d1fc5b mutants 10, 24
