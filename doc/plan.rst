@@ -1027,9 +1027,9 @@ script:
 4. routes the nets whose pins moved again, globally, and writes a checkpoint,
 5. in a second stage, routes every net in detail from that global route,
    since the router cannot take this design with its wires in place,
-6. repairs setup by threshold swaps and writes the final database, netlist
-   and parasitics, by the base's own last two stages run on the ECO's build
-   with the second revision's constraints,
+6. repairs setup by threshold swaps, runs the base's closing pass, and
+   writes the final database, netlist and parasitics, by the base's own
+   stages run on the ECO's build with the second revision's constraints,
 7. reports the moved ports, and writes the GDS and the hand-off views.
 
 The clock tree is frozen. No clock buffer or gate is added, removed or resized,

@@ -1,7 +1,7 @@
 # Fill, final checks and the final database, DEF, netlist and parasitics
 source [file dirname [info script]]/load.tcl
 
-# The base comes from its second closing pass, in a folder of its own.
+# The database comes from the closing pass, in a folder of its own.
 set final_from $build
 if {[info exists ::env(FLOW_FINAL_FROM)]} {
   set final_from $::env(FLOW_FINAL_FROM)

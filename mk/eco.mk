@@ -17,8 +17,9 @@ eco_outputs := $(ECO_DB) $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_B
 # Stage one moves the pins and drivers and routes them globally, stage two
 # routes every net in detail. Stages three and four are the base's own
 # scripts run on this build, with the second revision's constraints:
-# threshold swaps for setup, then fill and the final views. Stage five
-# reports the moved ports and the slack.
+# threshold swaps for setup, the base's closing pass in build/eco/close,
+# then fill and the final views. Stage five reports the moved ports and the
+# slack.
 ECO_PLACE_DB := $(ECO_BUILD)/eco_1_place.odb
 ECO_ROUTE_DB := $(ECO_BUILD)/5_4_reroute.odb
 ECO_VT_DB := $(ECO_BUILD)/5_5_vt.odb
@@ -27,13 +28,23 @@ ECO_REPORT := $(ECO_BUILD)/reports/eco.rpt
 eco_input_eco_1_place := $(FINAL_DB) $(FLOW_BUILD)/6_final.spef $(ECO_SDC) eco/eco.tcl eco/common.tcl
 eco_input_eco_2_route := $(ECO_PLACE_DB) $(ECO_SDC) eco/route.tcl eco/common.tcl flow/wires.tcl
 eco_input_eco_3_vt := $(ECO_ROUTE_DB) $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/vt_repair.tcl
-eco_input_eco_4_final := $(ECO_VT_DB) $(ECO_SDC) flow/final.tcl
+ECO_CLOSE_BUILD := $(ECO_BUILD)/close
+eco_close_env = $(eco_view_env) CLOSE_BUILD='$(ECO_CLOSE_BUILD)'
+eco_close_view_env = FLOW_BUILD='$(ECO_CLOSE_BUILD)' FLOW_SDC='$(ECO_SDC)' FLOW_SHIFT_SDC='$(FLOW_SHIFT_SDC)' \
+  FLOW_SETTINGS='$(FLOW_SETTINGS)' THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
+eco_input_eco_3_close_repair := $(ECO_VT_DB) $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/route_repair.tcl
+eco_input_eco_3_close_reroute := $(ECO_CLOSE_BUILD)/5_3_repair.odb flow/reroute.tcl flow/wires.tcl
+eco_input_eco_3_close_vt := $(ECO_CLOSE_BUILD)/5_4_reroute.odb $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/vt_repair.tcl
+eco_input_eco_4_final := $(ECO_CLOSE_BUILD)/5_5_vt.odb $(ECO_SDC) flow/final.tcl
 eco_input_eco_5_ports := $(ECO_DB) $(ECO_BUILD)/6_final.spef $(ECO_SDC) eco/ports.tcl eco/common.tcl
 
 $(eval $(call build_stage,eco_1_place,eco/eco.tcl,$(ECO_PLACE_DB),$(eco_env),$(ECO_BUILD),$(eco_input_eco_1_place)))
 $(eval $(call build_stage,eco_2_route,eco/route.tcl,$(ECO_ROUTE_DB),$(eco_env),$(ECO_BUILD),$(eco_input_eco_2_route)))
 $(eval $(call build_stage,eco_3_vt,flow/vt_repair.tcl,$(ECO_VT_DB),$(eco_view_env),$(ECO_BUILD),$(eco_input_eco_3_vt)))
-$(eval $(call build_stage,eco_4_final,flow/final.tcl,$(eco_outputs),$(eco_view_env),$(ECO_BUILD),$(eco_input_eco_4_final)))
+$(eval $(call build_stage,eco_3_close_repair,flow/route_repair.tcl,$(ECO_CLOSE_BUILD)/5_3_repair.odb,$(eco_close_env),$(ECO_CLOSE_BUILD),$(eco_input_eco_3_close_repair)))
+$(eval $(call build_stage,eco_3_close_reroute,flow/reroute.tcl,$(ECO_CLOSE_BUILD)/5_4_reroute.odb,$(eco_close_view_env),$(ECO_CLOSE_BUILD),$(eco_input_eco_3_close_reroute)))
+$(eval $(call build_stage,eco_3_close_vt,flow/vt_repair.tcl,$(ECO_CLOSE_BUILD)/5_5_vt.odb,$(eco_close_view_env),$(ECO_CLOSE_BUILD),$(eco_input_eco_3_close_vt)))
+$(eval $(call build_stage,eco_4_final,flow/final.tcl,$(eco_outputs),$(eco_view_env) FLOW_FINAL_FROM='$(ECO_CLOSE_BUILD)',$(ECO_BUILD),$(eco_input_eco_4_final)))
 $(eval $(call build_stage,eco_5_ports,eco/ports.tcl,$(ECO_REPORT),$(eco_env),$(ECO_BUILD),$(eco_input_eco_5_ports)))
 $(filter-out $(ECO_DB),$(eco_outputs)): $(ECO_DB) ;
 
