@@ -119,9 +119,8 @@ took the second pass as a branch. Run through make at eight threads in its
 b9b71cf form, it wrote a database byte for byte equal to r22 attempt 1's, so
 the reroute's hash did not change. The committed script's second pass, run
 outside make on six threads into a scratch folder, wrote a database byte for
-byte equal to the one that was put into the build. Its first pass, which
-differs from the b9b71cf form only in reports and in where it writes, has
-not been run again; its stage's hash was updated and its checkpoint kept.
+byte equal to the one that was put into the build, and its first pass, run
+the same way on four threads, one byte for byte equal to r22 attempt 1's.
 
 Final database
 --------------
@@ -135,3 +134,60 @@ The final stage, GDS and hand-off views of the base then ran through make
     after routing, scan_en free, ss: setup WNS 5.4 ps, TNS 0.0 ns, worst hold 11.7 ps
 
 .. image:: r23-final.png
+
+Second revision
+---------------
+
+The second revision's five stages, GDS and hand-off views then ran through
+make on fourteen threads from the base's final database. Its ECO moved 35
+drivers and rerouted 72 nets globally, and its full detailed route ended
+clean at the thirteenth iteration (3,997 s, 46.2 GB peak)::
+
+    eco_2_route violations: 88207, 28698, 27442, 3284, 1200, 582, 245, 167, 99, 41, 24, 12, 12, 0
+    rerouted, before threshold swaps, ss: setup WNS -13.1 ps, TNS -0.0 ns, worst hold 13.0 ps
+    after threshold swaps, ss: setup WNS -3.6 ps, TNS -0.0 ns, worst hold 13.0 ps
+    after threshold swaps, ff: setup WNS 384.0 ps, TNS 0.0 ns, worst hold 4.4 ps
+    threshold swaps: 90 (to SL 90)
+    second revision, routed: dfi_b outputs setup 407.7 ps, hold 57.4 ps, slew 108.1 ps (53 of 88 without a timed path); request inputs setup 208.2 ps, hold 9.3 ps
+
+One endpoint fails setup at SS, by 3.6 ps: ``u_subch_a.issue_column``,
+through the same NAND5xp2 and NOR5xp2 as in r21 and r22, every cell of the
+path already SLVT. The ECO touches nothing in sub-channel A, so the loss
+comes from the full reroute alone (the base's path had 5.4 ps). The second
+revision's flow has no closing pass of its own yet.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=14`` then ran both
+configurations side by side on seven threads each, from 08:40. Neither
+passed. The base failed the electrical check alone (its slack check
+passed, 36 of 36 items); the second revision failed the electrical and the
+slack checks::
+
+    base:   FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 18 pins over; worst u_subch_a.u_intake.g_entry[28].u_static_gate.u_icg/SE 0.3641 ns (at most 0.32)
+            PASS  slack        36 of 36 items passed
+    second: FAIL  electrical   7 of 13 items passed
+            fail slew/shift/SS: 27 pins over; worst u_subch_a.u_intake.g_entry[24].u_static_gate.u_icg/SE 0.369 ns (at most 0.32)
+            FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.003559 ns, u_subch_a.issue_fields[26]$_DFF_P_/QN to u_subch_a.issue_column$_DFF_P_/D
+
+Of the base's 18 pins at SS, 13 are test-enable pins of the clock gates of
+intake entries 3, 24, 28 and 29 of sub-channel A, all on one net of 32
+sinks driven by a BUFx24 (``load_slew30421``), and the others are data pins
+behind two BUFx2 drivers (``place30024``, ``place29941``) and one register
+output in sub-channel B. All three drivers were already in r22's final
+database, which was never signed off, so we can't yet say whether the
+second pass made these slews worse or left them. The flow's stages after
+the route report setup and hold only, so nothing in the flow saw them.
+
+The closing lines of the two runs::
+
+    SIGNOFF FAIL serpa_sch (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL serpa_sch-eco (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Both runs wrote their figures to runs/signoff.csv, and those figures were
+not committed, because neither revision was signed off. The file still
+holds r17's. The own checks that follow each run had not finished when
+they were stopped.

@@ -211,7 +211,7 @@ stages that measure them exist.
      - 105,538 (synthesized, without buffers and ties)
      - 14,005 (synthesized cells)
    * - r23
-     - r22's final database; second closing pass (routed repair with extracted parasitics alone and a 30 ps margin, reroute, threshold swaps); base revision to the final database
+     - r22's final database; second closing pass (routed repair with extracted parasitics alone and a 30 ps margin, reroute, threshold swaps); both revisions to GDS and sign-off, which failed (slew on 18 pins in the base; slew and -3.6 ps setup in the second revision)
      - +22.5 after second repair (extracted), -6.7 rerouted, +5.4 final
      - 0.0 final
      - 11.7 (SS), 3.5 (FF), final

@@ -54,10 +54,16 @@ final database: the routed repair again with extracted parasitics alone
 and a 30 ps margin (366 cells changed, +22.5 ps), a reroute that left no
 violation and cost 29 ps, and 34 threshold swaps. The base's final
 database meets setup at SS by 5.4 ps, with hold 11.7 ps at SS and 3.5 ps
-at FF.
-Both revisions must still be laid out to the end and signed off with
-`make signoff`; the eco/ scripts ran at commit 3e843d6 for release 1.0, and
-now allow their reroute 30 iterations too. On commit 4d1fc5b mutants 10, 24
+at FF. Neither revision is signed off. In `make signoff
+SIGNOFF_FLAGS=--record` on r23's databases the base failed only the
+electrical check: 18 pins over the 320 ps slew limit at SS (at most
+364 ps), most of them test-enable pins of sub-channel A's intake clock
+gates behind one BUFx24 that r22's database already held. The flow's own
+stages do not report slew after the route. The second revision failed the
+same check (27 pins in shift mode at SS, at most 369 ps) and setup at SS by
+3.6 ps on the base's worst path, which its full reroute moved from +5.4 ps;
+the flow now gives it the base's closing pass too (commit 3bede63, not yet
+run). On commit 4d1fc5b mutants 10, 24
 and 94 survived, the survivors of release 1.0 under new numbers. On commit
 8374665 (`bash .ci/run` on a fresh clone with an empty home folder) 10, 24,
 94 and 95 survived. Mutant 95 inverts the refresh unit's test for a REF in
