@@ -905,6 +905,21 @@ folder: the routed repair again, with extracted parasitics alone and a
 that pass changed 366 cells, the reroute cost 29 ps instead of r22's 130 ps,
 and setup ended at +5.4 ps at SS.
 
+Slew is repaired in both passes by the resizer's design repair, which reads
+the extracted slews but plans its cures without wires, so a net whose slew
+comes from its routed wire keeps it. r23's sign-off found 18 pins over the
+kit's 320 ps at SS on three such nets: a BUFx24 whose 32 scan-enable loads
+spread over 60 um and saw up to 372 ps through 8.8 kOhm of wire, and two nets
+of about 45 um behind a BUFx2 and an SDFHx1. So the second pass, after the
+design repair, reads every load pin's slew from the extraction and mends
+each net with a load over 288 ps (10% under the limit): the driver takes the
+smallest stronger cell of its kind and threshold that brings every load under
+288 ps, read with the net's extracted wires, or else the loads over it go
+behind a new BUFx6f at their centre. A tie cell's net is a constant and is
+left alone, and a kept (clock) cell is never changed. The final stage
+reports the slew and capacitance checks against the kit's limits with the
+extracted wires, as sign-off reads them.
+
 
 Clock tree
 ==========

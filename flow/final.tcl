@@ -89,3 +89,12 @@ foreach corner {ss ff} {
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+
+# Slew against the kit's limit with the extracted wires, as sign-off reads it
+# (r23 passed every stage here and then failed sign-off on 18 pins).
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
+set slew_violations [sta::max_slew_violation_count]
+set channel [open $report a]
+puts $channel "max slew violations: $slew_violations"
+close $channel
+puts "max slew violations: $slew_violations"

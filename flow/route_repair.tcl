@@ -54,6 +54,22 @@ global_route -resistance_aware -start_incremental
 # under it.
 repair_design_around_gates
 
+# The design repair plans its cures without wires, so in the second pass the
+# nets whose extracted slew stays near the limit are mended from the
+# extraction itself, 10% under the kit's 320 ps as in the design repair.
+if {$start_stage ne "5_2_droute"} {
+  source [file dirname [info script]]/wire_slew.tcl
+  unset_case_analysis [get_ports $scan_enable_port]
+  set mended [repair_wire_slew 288 BUFx6f_ASAP7_75t_L]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  set channel [open $report a]
+  puts $channel "slew repair from extraction: [llength $mended] nets"
+  puts $channel [join $mended \n]
+  close $channel
+  puts "slew repair from extraction: [llength $mended] nets"
+  puts [join $mended \n]
+}
+
 # With parasitics read from SPEF the resizer has no estimate for a net that
 # it changes, and its rebuffering failed on every try (r21: 77 RSZ-0075
 # warnings, no buffer from it, -12.2 ps left). In the first pass the nets

@@ -32,7 +32,7 @@ ECO_CLOSE_BUILD := $(ECO_BUILD)/close
 eco_close_env = $(eco_view_env) CLOSE_BUILD='$(ECO_CLOSE_BUILD)'
 eco_close_view_env = FLOW_BUILD='$(ECO_CLOSE_BUILD)' FLOW_SDC='$(ECO_SDC)' FLOW_SHIFT_SDC='$(FLOW_SHIFT_SDC)' \
   FLOW_SETTINGS='$(FLOW_SETTINGS)' THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
-eco_input_eco_3_close_repair := $(ECO_VT_DB) $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/route_repair.tcl
+eco_input_eco_3_close_repair := $(ECO_VT_DB) $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/route_repair.tcl flow/wire_slew.tcl
 eco_input_eco_3_close_reroute := $(ECO_CLOSE_BUILD)/5_3_repair.odb flow/reroute.tcl flow/wires.tcl
 eco_input_eco_3_close_vt := $(ECO_CLOSE_BUILD)/5_4_reroute.odb $(ECO_SDC) $(FLOW_SHIFT_SDC) flow/vt_repair.tcl
 eco_input_eco_4_final := $(ECO_CLOSE_BUILD)/5_5_vt.odb $(ECO_SDC) flow/final.tcl

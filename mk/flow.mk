@@ -125,7 +125,7 @@ CLOSE_BUILD := $(FLOW_BUILD)/close
 close_env = $(flow_env) CLOSE_BUILD='$(CLOSE_BUILD)'
 close_view_env = FLOW_BUILD='$(CLOSE_BUILD)' FLOW_SDC='$(FLOW_SDC)' FLOW_SHIFT_SDC='$(FLOW_SHIFT_SDC)' \
   FLOW_SETTINGS='$(FLOW_SETTINGS)' THREADS='$(THREADS)' QT_QPA_PLATFORM=offscreen
-close_input_repair := $(FLOW_BUILD)/5_5_vt.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/route_repair.tcl
+close_input_repair := $(FLOW_BUILD)/5_5_vt.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/route_repair.tcl flow/wire_slew.tcl
 close_input_reroute := $(CLOSE_BUILD)/5_3_repair.odb flow/reroute.tcl flow/wires.tcl
 close_input_vt := $(CLOSE_BUILD)/5_4_reroute.odb $(FLOW_SDC) $(FLOW_SHIFT_SDC) flow/vt_repair.tcl
 $(eval $(call build_stage,5_6_close_repair,flow/route_repair.tcl,$(CLOSE_BUILD)/5_3_repair.odb,$(close_env),$(CLOSE_BUILD),$(close_input_repair)))
