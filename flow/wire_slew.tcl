@@ -2,11 +2,9 @@
 #
 # The resizer's design repair reads the extracted slews, but plans its cures
 # without wires (EST-0027: with parasitics read from SPEF it has no estimate
-# of a new net), so a net whose slew comes from its wire keeps it. r23's
-# sign-off found 18 pins over the kit's 320 ps limit at SS, all on three
-# such nets: a BUFx24 at 27 ps of slew whose 32 scan-enable loads, spread
-# over 60 um, saw up to 372 ps through 8.8 kOhm of routed wire, and two
-# nets of 45 um whose weak drivers (a BUFx2, an SDFHx1) reached 330 ps.
+# of a new net), so a net whose slew comes from its wire keeps it: a strong
+# driver whose loads are spread far along a resistive wire, or a weak driver
+# at the end of a long one.
 #
 # Each net with a load pin over the target is mended in one of two ways:
 #  - its driver takes the smallest stronger cell of its kind (same threshold,

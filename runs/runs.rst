@@ -219,3 +219,12 @@ stages that measure them exist.
      - 0 routing violations (sixteenth iteration)
      - 105,538 (synthesized, without buffers and ties)
      - 14,005 (synthesized cells)
+   * - r24
+     - slew repair from the extracted wires in the closing pass (commit cec7102), run on r23's build (25 nets mended) until the machine was replaced; rebuild of the base from an empty build folder, stopped after the routed repair
+     - +22.5 after the closing repair on r23's build; rebuild: +11.2 after global-route repair, -129.6 routed, +24.4 after routed repair
+     - 0.0 after routed repair (rebuild)
+     - 13.7 (SS), 5.0 (FF), after the closing repair on r23's build
+     - no overflow (rebuild)
+     - 16 routing violations after the first detailed route (rebuild)
+     - 105,538 (synthesized, without buffers and ties)
+     - 14,005 (synthesized cells)

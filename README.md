@@ -58,12 +58,20 @@ at FF. Neither revision is signed off. In `make signoff
 SIGNOFF_FLAGS=--record` on r23's databases the base failed only the
 electrical check: 18 pins over the 320 ps slew limit at SS (at most
 364 ps), most of them test-enable pins of sub-channel A's intake clock
-gates behind one BUFx24 that r22's database already held. The flow's own
-stages do not report slew after the route. The second revision failed the
-same check (27 pins in shift mode at SS, at most 369 ps) and setup at SS by
-3.6 ps on the base's worst path, which its full reroute moved from +5.4 ps;
-the flow now gives it the base's closing pass too (commit 3bede63, not yet
-run). On commit 4d1fc5b mutants 10, 24
+gates behind one BUFx24 that r22's database already held. The second
+revision failed the same check (27 pins in shift mode at SS, at most
+369 ps) and setup at SS by 3.6 ps on the base's worst path, which its full
+reroute moved from +5.4 ps; the flow now gives it the base's closing pass
+too (commit 3bede63). Run r24 (runs/r24-slew-repair-and-rebuild.rst) found
+that those slews come from the routed wires, which the design repair does
+not see when it plans a cure, and added a slew repair from the extracted
+wires to the closing pass of both revisions (commit cec7102); the final
+stage now reports slew. On r23's build that repair mended the 25 nets
+with a load over 288 ps (24 stronger drivers and one new buffer), at
++22.5 ps of setup, but the machine was
+replaced during the following reroute, and the rebuild from an empty build
+folder had reached the routed repair (+24.4 ps at SS, as in r22) when the run was stopped. Neither revision of the
+current RTL has been routed and signed off with the slew repair yet. On commit 4d1fc5b mutants 10, 24
 and 94 survived, the survivors of release 1.0 under new numbers. On commit
 8374665 (`bash .ci/run` on a fresh clone with an empty home folder) 10, 24,
 94 and 95 survived. Mutant 95 inverts the refresh unit's test for a REF in
@@ -76,7 +84,11 @@ REFab, REFsb or RFMab without its precharge, and the design passes all 12
 fresh clone of fa65ac5 with an empty home folder, `bash .ci/run` took 1,426 s
 with all four groups passing; mutants 10, 24 and 94 survived, and 95 was
 caught. The check that kills mutant 106 reads the
-interface's rule that an RFMab goes only to a rank that owes one.
+interface's rule that an RFMab goes only to a rank that owes one. On a
+fresh clone of cec7102 `bash .ci/run` took 1,916 s and passed, but mutants
+6, 10, 24 and 94 survived: mutant 6, a stuck-at in the row-hit compare of
+sub-channel A's `next_column`, was caught on fa65ac5 and 8374665 and has no
+new test (r24 record).
 
 Open items of release 1.0:
 
