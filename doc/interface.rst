@@ -943,8 +943,8 @@ R + T_RP + T_RFM and a few cycles of offers after the last one, which the
 range keeps within the interval bound. At the edge of the range a rank can
 thus take a refresh, an RFMab and an ACT in each interval. The ACT's column command can still go ahead of
 the PREab, as "Order between requests" describes. The block counts these
-points in steps of eight cycles, so each comes up to 8 cycles either side of
-the figure. For example, with REFRESH_SAME_BANK set and T_REFI at 520, T_RFM
+points in steps of eight cycles, so each comes up to 16 cycles before the
+figure or up to 8 after it. For example, with REFRESH_SAME_BANK set and T_REFI at 520, T_RFM
 may be 105 with T_RFCSB at 65, or 66 with T_RFCSB at its reset value. T_RFM
 at 236 is outside the range, and no schedule could keep the interval there,
 because T_RFCSB + T_RFM is 340 cycles against an interval of 258.
