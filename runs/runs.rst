@@ -228,3 +228,12 @@ stages that measure them exist.
      - 16 routing violations after the first detailed route (rebuild)
      - 105,538 (synthesized, without buffers and ties)
      - 14,005 (synthesized cells)
+   * - r25
+     - base of commit 3ca70d0 from an empty build folder on a new machine, through the closing repair with the slew repair (25 nets); stopped at the start of the close reroute
+     - +11.2 after global-route repair, +24.4 after routed repair, -49.0 after reroute and swaps, +22.5 after closing repair
+     - 0.0 after closing repair
+     - 13.7 (SS), 5.0 (FF), after closing repair
+     - no overflow
+     - 16 routing violations after the first detailed route, 0 after the reroute
+     - 105,538 (synthesized, without buffers and ties)
+     - 14,005 (synthesized cells)
