@@ -124,8 +124,8 @@ The test command, which CI runs through `.ci/run`, is `bash .ci/run`: it runs
 `signoff run signoff/serpa_sch.toml --only lock,design,bench,coverage,mutants`, the flow
 through detailed placement with scan stitching (`make place`), the floorplan
 check (`make check-floorplan`) and `signoff run --early` on the placed database
-(`make signoff-early`). On a fresh clone of cec7102 with an empty home folder
-it took 1,916 s, all four groups passing. Open items stand in signoff/pending, each with its
+(`make signoff-early`). On a fresh clone of c66e0eb with an empty home folder
+it took 1,780 s, all four groups passing. Open items stand in signoff/pending, each with its
 figure; rows without a colon are the project's own checks.
 
 ## Documents
